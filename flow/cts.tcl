@@ -118,18 +118,18 @@ check_placement -verbose
 # clock-to-output gives.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -max_passes 20 -verbose
+repair_setup 20
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
 
-save_stage 5_cts
+save_stage 5_cts_func
 
 # REPORTS
 estimate_parasitics -placement
 source $flow_dir/reports.tcl
-report_stage 5_cts
-report_clocks 5_cts
-report_corners 5_cts
+report_stage 5_cts_func
+report_clocks 5_cts_func
+report_corners 5_cts_func

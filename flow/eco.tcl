@@ -4,8 +4,12 @@ set output $::env(ECO_OUTPUT)
 load_stage $input
 set_propagated_clock [all_clocks]
 
-# Shift paths keep their hold repair
-unset_case_analysis [get_ports scan_en]
+# The shift round reads the shift constraints (SDC_FILE); the functional rounds free scan_en, so that
+# shift paths inside one clock keep their hold repair there too.
+set mode [expr {[string match *shift* $::env(SDC_FILE)] ? "shift" : "func"}]
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports scan_en]
+}
 set_dont_use $dont_use_cells
 set_routing_layers -signal Metal1-Metal5
 set block [ord::get_db_block]
@@ -90,9 +94,13 @@ set hold_delays 0
 # Each round loads a single corner, since a session with several mixes the slow and fast latencies of
 # the divided video clock. Setup is repaired in the slow round and hold in both.
 global_route -start_incremental
-if {"slow" in $corners} {
+if {$mode eq "shift"} {
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -verbose
+  detailed_placement
+  fast_hold_delays
+} elseif {"slow" in $corners} {
   repair_design
-  repair_timing -setup -max_passes 10 -verbose
+  repair_setup 10
   repair_timing -hold -hold_margin 0.05 -verbose
 } else {
   detailed_placement

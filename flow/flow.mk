@@ -46,6 +46,9 @@ $(FLOW_BUILD)/groute.stamp: FORCE
 $(FLOW_BUILD)/cts.stamp: FORCE
 	$(call stamp,,$(FLOW_BUILD)/4_groute.odb $(SDC_FILES) $(FLOW_COMMON) flow/cts.tcl)
 
+$(FLOW_BUILD)/cts_shift.stamp: FORCE
+	$(call stamp,,$(FLOW_BUILD)/5_cts_func.odb $(SDC_FILES) $(FLOW_COMMON) flow/cts_shift.tcl)
+
 $(FLOW_BUILD)/route_global.stamp: FORCE
 	$(call stamp,,$(FLOW_BUILD)/5_cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/route_global.tcl)
 
@@ -74,8 +77,13 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/place.sta
 $(FLOW_BUILD)/4_groute.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/groute.stamp
 	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(FLOW_BUILD)/4_groute.log; test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
 
-$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_groute.odb $(FLOW_BUILD)/cts.stamp
+$(FLOW_BUILD)/5_cts_func.odb: $(FLOW_BUILD)/4_groute.odb $(FLOW_BUILD)/cts.stamp
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/5_cts.log; test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
+
+# Hold in the shift mode is repaired in a session of its own, as a second SDC would add to the first.
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_cts_func.odb $(FLOW_BUILD)/cts_shift.stamp
+	CORNERS="slow fast" SDC_FILE=constraints/vdec_chip_shift.sdc $(OPENROAD) flow/cts_shift.tcl 2>&1 | \
+	  tee $(FLOW_BUILD)/5_cts_shift.log; test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
 
 $(FLOW_BUILD)/6_groute.odb: $(FLOW_BUILD)/5_cts.odb $(FLOW_BUILD)/route_global.stamp
 	$(OPENROAD) flow/route_global.tcl 2>&1 | tee $(FLOW_BUILD)/6_groute.log; test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
@@ -83,12 +91,15 @@ $(FLOW_BUILD)/6_groute.odb: $(FLOW_BUILD)/5_cts.odb $(FLOW_BUILD)/route_global.s
 $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/6_groute.odb $(FLOW_BUILD)/route.stamp
 	$(OPENROAD) flow/route_detail.tcl 2>&1 | tee $(FLOW_BUILD)/7_route.log; test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
 
-# The ECO runs one round a corner: setup and hold at the slow corner, then hold at the fast corner.
+# The ECO runs one round a corner in the functional mode (setup and hold at the slow corner, then hold at
+# the fast corner), and a third round repairs hold in the shift mode at both corners.
 $(FLOW_BUILD)/8_final.odb: $(FLOW_BUILD)/7_route.odb $(FLOW_BUILD)/eco.stamp
 	CORNERS=slow ECO_INPUT=7_route ECO_OUTPUT=7_eco_slow $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/7_eco_slow.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1
-	CORNERS=fast ECO_INPUT=7_eco_slow ECO_OUTPUT=8_final $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/8_final.log; \
-	  test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
+	CORNERS=fast ECO_INPUT=7_eco_slow ECO_OUTPUT=7_eco_fast $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/7_eco_fast.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1
+	CORNERS="slow fast" SDC_FILE=constraints/vdec_chip_shift.sdc ECO_INPUT=7_eco_fast ECO_OUTPUT=8_final \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/8_final.log; test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/8_final.odb $(FLOW_BUILD)/final.stamp
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/6_final.log; test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }

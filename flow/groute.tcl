@@ -22,7 +22,7 @@ global_route -congestion_iterations 50 -congestion_report_file $build/reports/4_
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -max_passes 20
+repair_setup 20
 detailed_placement
 global_connect
 global_route -end_incremental

@@ -26,7 +26,7 @@ check_placement -verbose
 
 # SETUP REPAIR
 estimate_parasitics -placement
-repair_timing -setup -max_passes 50
+repair_setup 50
 detailed_placement
 check_placement -verbose
 global_connect

@@ -41,6 +41,18 @@ proc order_branch {records} {
   return $ordered
 }
 
+# A synchronizer's first stage never ends a branch, so that it feeds neither a lockup latch nor the scan
+# output. The last other member of the branch is moved to its end.
+proc end_off_first_stage {members} {
+  for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match $::sync_first_stage [[lindex $members $index 2] getName]]} {
+      set record [lindex $members $index]
+      return [concat [lreplace $members $index $index] [list $record]]
+    }
+  }
+  return $members
+}
+
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
@@ -115,21 +127,7 @@ proc scan_stitch {chain_count} {
     }
     set chain_order {}
     foreach entry [lsort -real -index 0 $keyed] {
-      lappend chain_order {*}[order_branch [dict get $branches [lindex $entry 1]]]
-    }
-
-    # A synchronizer's first stage never closes the chain
-    set tail [expr {[llength $chain_order] - 1}]
-    for {set index $tail} {$index >= 0} {incr index -1} {
-      set record [lindex $chain_order $index]
-      if {[string match $::sync_first_stage [[lindex $record 2] getName]]} {
-        continue
-      }
-      if {[lindex $record 3] eq [lindex $chain_order end 3]} {
-        set chain_order [lreplace $chain_order $index $index]
-        lappend chain_order $record
-      }
-      break
+      lappend chain_order {*}[end_off_first_stage [order_branch [dict get $branches [lindex $entry 1]]]]
     }
 
     # Stitching from scan_in to scan_out
@@ -150,7 +148,7 @@ proc scan_stitch {chain_count} {
       set previous_clock $clock
       set previous_record $record
     }
-    set out_pin [[$block findInst "g_scan_out\\\[$chain\\\].u_pad"] findITerm c2p]
+    set out_pin [[$block findInst "g_scan_out\\\[$chain\\\].u_gate"] findITerm A]
     detach_tied_pin $out_pin
     $out_pin connect $data_net
     puts "Scan chain $chain: [llength $chain_order] flops, from [[lindex $chain_order 0 2] getName] to [[lindex $chain_order end 2] getName]"

@@ -6,6 +6,10 @@ set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
 set_thread_count $::env(THREADS)
 
 # LIBERTY BY CORNER
+# Standard cells come from the platform (revision 0.1.3), as sign-off reads them; the kit's own copy is a
+# later revision. Pads and SRAMs come from the kit. The platform's copy of the 512x64 SRAM differs from the
+# kit's only in the A_DOUT capacitance limit, written there in farads (6.4e-14) where the file's unit is the
+# picofarad, so the kit's copy is read here and named in the sign-off configuration.
 # A session with several corners mixes their latencies on a generated clock, so the forwarded clock is
 # judged in sessions that load a single corner (CORNERS=fast).
 set corners {slow typ fast}
@@ -21,7 +25,7 @@ foreach {corner stdcell io sram} {
   if {$corner ni $corners} {
     continue
   }
-  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$stdcell.lib
+  read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$stdcell.lib
   read_liberty -corner $corner $kit/sg13g2_io/lib/sg13g2_io_$io.lib
   foreach macro $macros {
     read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_$sram.lib
@@ -69,3 +73,39 @@ proc save_stage {name} {
 
 # Cells that only the wrappers and the pad ring may use
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# BUFFER CHAINS
+# Setup repair can leave chains of single-fanout rebuffer cells on a path (40 in a row after placement in
+# run R6, 4 ns of delay) and then fail on that path. Cells of such chains are removed, and the caller
+# repairs again. An empty list would strip every buffer, so remove_buffers is only called with names.
+proc remove_buffer_chains {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {([llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]])
+        || ($driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]])} {
+      lappend names [$inst getName]
+    }
+  }
+  puts "Buffer chains: [llength $names] rebuffer cells removed"
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
+}
+
+proc repair_setup {passes} {
+  repair_timing -setup -max_passes $passes
+  if {[remove_buffer_chains]} {
+    repair_timing -setup -max_passes $passes -skip_buffering
+  }
+}

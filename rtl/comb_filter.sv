@@ -102,6 +102,19 @@ module comb_filter (
   assign position_pair = position_half[1:0] + position_word[1:0];
   assign position_in_window = (position <= position_last);
 
+  // The sample selects of stage 2 are decoded here, so that the slot's
+  // fanout does not lead the line differences (slow-corner path of run R6).
+  logic [2:0] position_slot;
+
+  assign position_slot = {position_pair, position[0]};
+
+  function automatic logic [5:0] slot_pick(input logic [2:0] slot);
+    for (int k = 0; k < 5; k++) begin
+      slot_pick[k] = (slot == 3'(k));
+    end
+    slot_pick[5] = (slot >= 3'd5);
+  endfunction
+
   logic        s1_valid;
   logic [9:0]  s1_comp;
   logic [9:0]  s1_u;
@@ -110,6 +123,10 @@ module comb_filter (
   logic [10:0] s1_line;
   logic [8:0]  s1_word;         // one above the stored word
   logic [2:0]  s1_slot;
+  logic [5:0]  s1_pick;         // slot, one-hot, 5 and above on bit 5
+  logic [5:0]  s1_back_pick;    // slot of the h - 2 sample, one-hot
+  logic        s1_back_saved;   // h - 2 sample of a delayed line from its slot 5 register
+  logic [2:0]  s1_pair_pick;    // chroma pair, one-hot, 2 and above on bit 2
   logic        s1_in_window;
   logic        s1_stored;
   logic        s1_active;
@@ -125,6 +142,10 @@ module comb_filter (
       s1_line <= '0;
       s1_word <= '0;
       s1_slot <= '0;
+      s1_pick <= '0;
+      s1_back_pick <= '0;
+      s1_back_saved <= 1'b0;
+      s1_pair_pick <= '0;
       s1_in_window <= 1'b0;
       s1_stored <= 1'b0;
       s1_active <= 1'b0;
@@ -139,7 +160,11 @@ module comb_filter (
       s1_h <= in_h;
       s1_line <= in_line;
       s1_word <= position_word;
-      s1_slot <= {position_pair, position[0]};
+      s1_slot <= position_slot;
+      s1_pick <= slot_pick(position_slot);
+      s1_back_pick <= slot_pick((position_slot >= 3'd2) ? position_slot - 3'd2 : position_slot + 3'd4);
+      s1_back_saved <= (position_slot == 3'd1);
+      s1_pair_pick <= {(position_slot[2:1] >= 2'd2), (position_slot[2:1] == 2'd1), (position_slot[2:1] == 2'd0)};
       s1_in_window <= position_in_window;
       s1_stored <= position_in_window && (position >= 12'd6);
       s1_active <= (position >= 12'd12) && (position <= position_active);
@@ -313,26 +338,13 @@ module comb_filter (
   // Slot 0 takes its own sample from the next register, which moves to the
   // current register with this sample. The h - 2 samples of slots 0 and 1
   // are slots 4 and 5 of the word before.
-  function automatic logic [9:0] sample_of(input logic [59:0] word, input logic [2:0] slot);
-    case (slot)
-      3'd0:    sample_of = word[9:0];
-      3'd1:    sample_of = word[19:10];
-      3'd2:    sample_of = word[29:20];
-      3'd3:    sample_of = word[39:30];
-      3'd4:    sample_of = word[49:40];
-      default: sample_of = word[59:50];
-    endcase
+  function automatic logic [9:0] sample_of(input logic [59:0] word, input logic [5:0] pick);
+    sample_of = '0;
+    for (int k = 0; k < 6; k++) begin
+      sample_of |= word[10*k +: 10] & {10{pick[k]}};
+    end
   endfunction
 
-  function automatic logic [19:0] pair_of(input logic [59:0] word, input logic [1:0] pair);
-    case (pair)
-      2'd0:    pair_of = word[19:0];
-      2'd1:    pair_of = word[39:20];
-      default: pair_of = word[59:40];
-    endcase
-  endfunction
-
-  logic [2:0]  back_slot;
   logic [9:0]  a;
   logic [9:0]  a_back;
   logic [9:0]  b;
@@ -342,15 +354,16 @@ module comb_filter (
   logic [19:0] pair_b;
   logic [19:0] pair_c;
 
-  assign back_slot = (s1_slot >= 3'd2) ? s1_slot - 3'd2 : s1_slot + 3'd4;
   assign a = s1_comp;
-  assign a_back = sample_of(line_word, back_slot);
-  assign b = (s1_slot == 3'd0) ? delayed1_next[9:0] : sample_of(delayed1_current, s1_slot);
-  assign c = (s1_slot == 3'd0) ? delayed2_next[9:0] : sample_of(delayed2_current, s1_slot);
-  assign b_back = (s1_slot == 3'd1) ? delayed1_slot5 : sample_of(delayed1_current, back_slot);
-  assign c_back = (s1_slot == 3'd1) ? delayed2_slot5 : sample_of(delayed2_current, back_slot);
-  assign pair_b = (s1_slot[2:1] == 2'd0) ? delayed1_chroma_next[19:0] : pair_of(delayed1_chroma_current, s1_slot[2:1]);
-  assign pair_c = (s1_slot[2:1] == 2'd0) ? delayed2_chroma_next[19:0] : pair_of(delayed2_chroma_current, s1_slot[2:1]);
+  assign a_back = sample_of(line_word, s1_back_pick);
+  assign b = sample_of({delayed1_current[59:10], delayed1_next[9:0]}, s1_pick);
+  assign c = sample_of({delayed2_current[59:10], delayed2_next[9:0]}, s1_pick);
+  assign b_back = s1_back_saved ? delayed1_slot5 : sample_of(delayed1_current, s1_back_pick);
+  assign c_back = s1_back_saved ? delayed2_slot5 : sample_of(delayed2_current, s1_back_pick);
+  assign pair_b = (delayed1_chroma_next[19:0] & {20{s1_pair_pick[0]}}) | (delayed1_chroma_current[39:20] & {20{s1_pair_pick[1]}})
+                | (delayed1_chroma_current[59:40] & {20{s1_pair_pick[2]}});
+  assign pair_c = (delayed2_chroma_next[19:0] & {20{s1_pair_pick[0]}}) | (delayed2_chroma_current[39:20] & {20{s1_pair_pick[1]}})
+                | (delayed2_chroma_current[59:40] & {20{s1_pair_pick[2]}});
 
   // STAGE 2: LINE DIFFERENCES AND CANDIDATES
   // Sums of samples two apart cancel the carrier. Each mode's luma and
@@ -398,8 +411,8 @@ module comb_filter (
   logic        s2_ready;
   logic [11:0] s2_h;
   logic [10:0] s2_line;
-  logic [11:0] s2_upper_delta;
-  logic [11:0] s2_lower_delta;
+  logic [10:0] s2_upper_diff;
+  logic [10:0] s2_lower_diff;
   logic [9:0]  s2_y_upper;
   logic [9:0]  s2_y_lower;
   logic [9:0]  s2_y_three;
@@ -417,8 +430,8 @@ module comb_filter (
       s2_ready <= 1'b0;
       s2_h <= '0;
       s2_line <= '0;
-      s2_upper_delta <= '0;
-      s2_lower_delta <= '0;
+      s2_upper_diff <= '0;
+      s2_lower_diff <= '0;
       s2_y_upper <= '0;
       s2_y_lower <= '0;
       s2_y_three <= '0;
@@ -436,8 +449,8 @@ module comb_filter (
       s2_ready <= (lines_written == 2'd2);
       s2_h <= s1_h;
       s2_line <= (s1_line == 11'd1) ? frame_lines : s1_line - 11'd1;
-      s2_upper_delta <= upper_delta;
-      s2_lower_delta <= lower_delta;
+      s2_upper_diff <= upper_delta[11] ? 11'(-upper_delta) : upper_delta[10:0];
+      s2_lower_diff <= lower_delta[11] ? 11'(-lower_delta) : lower_delta[10:0];
       s2_y_upper <= luma_of(b, 11'(chroma_upper_full >>> 1));
       s2_y_lower <= luma_of(b, 11'(chroma_lower_full >>> 1));
       s2_y_three <= luma_of(b, 11'(chroma_three_full >>> 2));
@@ -453,19 +466,17 @@ module comb_filter (
   // STAGE 3: MODE AND OUTPUT
   // The output registers follow stage 2 in every cycle, and out_valid marks
   // the cycle after a step, when they hold the sample that left stage 2.
-  logic [10:0] upper_diff;
-  logic [10:0] lower_diff;
+  // Stage 2 holds the magnitudes of the line differences, so this stage only
+  // adds the threshold and compares (the slow-corner path of run R5).
   logic [11:0] upper_margin;
   logic [11:0] lower_margin;
   logic        upper_mode;
   logic        lower_mode;
 
-  assign upper_diff = s2_upper_delta[11] ? 11'(-s2_upper_delta) : s2_upper_delta[10:0];
-  assign lower_diff = s2_lower_delta[11] ? 11'(-s2_lower_delta) : s2_lower_delta[10:0];
-  assign upper_margin = 12'(upper_diff) + {1'b0, threshold, 1'b0};
-  assign lower_margin = 12'(lower_diff) + {1'b0, threshold, 1'b0};
-  assign upper_mode = adapt_en && (upper_margin < 12'(lower_diff));
-  assign lower_mode = adapt_en && (lower_margin < 12'(upper_diff));
+  assign upper_margin = 12'(s2_upper_diff) + {1'b0, threshold, 1'b0};
+  assign lower_margin = 12'(s2_lower_diff) + {1'b0, threshold, 1'b0};
+  assign upper_mode = adapt_en && (upper_margin < 12'(s2_lower_diff));
+  assign lower_mode = adapt_en && (lower_margin < 12'(s2_upper_diff));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -66,8 +66,13 @@ module vdec_chip (
     sg13g2_IOPadOut16mA u_pad (.pad(vout_data[i]), .c2p(vout_data_core[i]));
   end
 
+  // A chain's end reaches its pad through a gate that test_mode opens, so the scan outputs stay low and
+  // untimed in the functional modes. The gate is a kit cell, so that synthesis keeps it while the chain
+  // input is still tied low; stitching connects the chain's last flop to its A input.
   for (genvar i = 0; i < 4; i++) begin : g_scan_out
-    sg13g2_IOPadOut16mA u_pad (.pad(scan_out[i]), .c2p(scan_out_core[i]));
+    logic gated;
+    sg13g2_and2_1 u_gate (.A(scan_out_core[i]), .B(test_mode_core), .X(gated));
+    sg13g2_IOPadOut16mA u_pad (.pad(scan_out[i]), .c2p(gated));
   end
 
   // Shared with other parts on the host's MISO line

@@ -213,7 +213,7 @@ proc chain_sink {net chain} {
       set pin [[$iterm getMTerm] getName]
       set master [[$inst getMaster] getName]
       if {$pin eq "SCD" || ($pin eq "D" && $master eq "sg13g2_dllrq_1") ||
-          ($pin eq "c2p" && [$inst getName] eq "g_scan_out\\\[$chain\\\].u_pad")} {
+          ($pin eq "A" && [$inst getName] eq "g_scan_out\\\[$chain\\\].u_gate")} {
         return [list $inst $pin]
       }
       if {[regexp {^sg13g2_(buf|dlygate)} $master]} {

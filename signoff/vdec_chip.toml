@@ -22,8 +22,11 @@ name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # MACROS
+# The kit's Liberty is named for both SRAMs. The platform's copy of the 512x64 view writes the A_DOUT
+# capacitance limit in farads (6.4e-14) in a file whose unit is the picofarad, and differs in nothing else.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -80,3 +83,47 @@ output_ns = [0.0, 16.0]
 name = ["spi_miso", "bist_done", "bist_fail"]
 modes = ["shift"]
 output_ns = [0.0, 16.0]
+
+# LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold the scan data for half a cycle where a chain passes from one clock tree to another"
+
+# CLOCK-DOMAIN CROSSINGS
+# In test mode each reset_mux passes rst_n from its pad to every register. The tester holds rst_n high
+# through shift and capture and changes it only while the clocks are stopped.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test mode takes every reset from the rst_n pad, which the tester changes only with the clocks stopped"
+
+# SPI_SCLK runs only inside a frame, so the SPI registers have no clocked reset synchronizer.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.*"]
+reason = "the shift logic leaves reset when spi_cs_n falls, at least 24 ns before the first spi_sclk edge, and the held requests leave it with rst_n, before the host's first frame"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_reg_file.adc_reset"]
+reason = "asynchronous assertion and two-stage release in each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_adc_fifo.wr_gray", "u_core.u_adc_fifo.rd_gray", "u_core.u_adc_fifo.rd_bin[3]", "u_core.u_adc_fifo.wr_ready",
+  "u_core.u_adc_capture.alive", "u_core.u_spi_slave.wr_toggle", "u_core.u_spi_slave.rd_toggle", "bist_start"]
+reason = "Gray pointers of the ADC FIFO (rd_bin[3] is the same register as rd_gray[3]), the write side's ready flag, the ADC clock monitor's toggle, the SPI request toggles and the BIST start pin, each into a sync2"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_adc_fifo.entry_q", "u_core.u_spi_slave.wr_data", "u_core.u_spi_slave.wr_addr", "u_core.u_spi_slave.frame_addr"]
+reason = "FIFO words read behind the synchronized write pointer, and the SPI write and read address held until the synchronized toggle is seen"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_reg_file.spi_rd_data"]
+to = ["u_core.u_spi_slave.miso_q"]
+reason = "read data is loaded at most 8 core cycles (67 ns) after SPI edge 8 and taken at edge 16, 320 ns later at 25 MHz, and one read is outstanding at a time"

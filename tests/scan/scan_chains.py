@@ -70,7 +70,7 @@ class Netlist:
                     sinks.append((name, inverted))
                 elif LOCKUP_LATCH.fullmatch(master) and pin == "D":
                     sinks.append((name, inverted))
-                elif master.startswith("sg13g2_IOPadOut") and re.fullmatch(r"g_scan_out\[\d+\]\.u_pad", name):
+                elif master == "sg13g2_and2_1" and pin == "A" and re.fullmatch(r"g_scan_out\[\d+\]\.u_gate", name):
                     sinks.append((name, inverted))
                 elif BUFFER.fullmatch(master) and pin == "A":
                     pending.append((self.output_net(name), inverted))
@@ -94,8 +94,8 @@ class Netlist:
             current, polarity = sinks[0]
             inverted ^= polarity
             master = self.instances[current][0]
-            if master.startswith("sg13g2_IOPadOut"):
-                if current != f"g_scan_out[{chain}].u_pad":
+            if master == "sg13g2_and2_1":
+                if current != f"g_scan_out[{chain}].u_gate":
                     return flops, latches, inverted, f"chain ends at {current}"
                 return flops, latches, inverted, None
             if current in flops or current in latches:
