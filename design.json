@@ -75,6 +75,7 @@
       "+test=resets",
       "+test=bist",
       "+test=adc_loss",
+      "+test=adc_return",
       "+test=exact"
     ]
   },

@@ -8,12 +8,12 @@ Testbench
 
 The bench has four parts:
 
-- Clocks and pins. ``core_clk`` runs at ``+period_ns`` (8.333 ns), ``adc_clk`` at 10 ns and ``spi_sclk`` at 40 ns inside frames. ``rst_n`` is pulled low at the start of every run. ``test_mode``, ``scan_en`` and ``scan_in`` stay 0.
+- Clocks and pins. ``core_clk`` runs at ``+period_ns`` (8.333 ns), ``adc_clk`` at 10 ns and ``spi_sclk`` at 40 ns inside frames. ``rst_n`` is pulled low at the start of every run. ``scan_en`` and ``scan_in`` stay 0, and so does ``test_mode`` except in the last part of ``+test=regs``.
 - ADC source. Samples come from the case files, one per ``adc_clk`` edge, changing 1 ns after the rising edge. The bench records when the first sample at or after each sync edge is captured, and uses these times to tie output lines to source lines.
 - SPI host. Mode 0 frames of 32 bits: ``spi_cs_n`` falls 26 ns before the first rising edge, ``spi_mosi`` changes 4 ns after a falling edge and ``spi_miso`` is sampled 1 ns before a rising edge. Read data is taken at edges 17 to 32. At every other sampling point ``spi_miso`` must be driven low.
 - Video port checker, running in every run from the first reset on (below).
 
-Every run has a watchdog of 1 or 2 ms of simulated time.
+Every run has a watchdog of 1 to 2 ms of simulated time.
 
 Port checker
 ~~~~~~~~~~~~
@@ -27,7 +27,8 @@ Words are taken at the falling edge of ``vout_clk``, in the middle of their vali
 - ``V`` of each line matches its line number, which is the number of the source line that started it, less one;
 - during ``ctrl.dp_reset``, a BIST run and until the first source line after the release, only blanking words appear. A line in progress may be cut within 300 ns of the reset write;
 - ``vout_clk`` is exactly two ``core_clk`` periods;
-- ``spi_miso`` is high impedance at every falling ``core_clk`` edge while ``spi_cs_n`` is high or ``rst_n`` is low.
+- ``spi_miso`` is high impedance at every falling ``core_clk`` edge while ``spi_cs_n`` is high or ``rst_n`` is low;
+- in ``+test=adc_return``, every line that is not free-running starts within 100 ns of the delay from its source line's sync edge that the first lines of the run showed (3,960 ns at 720p60), with the time that the source stood still added for a line whose start was still to come.
 
 A line that starts at least 1 us after a source line's sync edge belongs to that source line, so each source line is counted as sent once, not at all, or twice. The rule holds for any latency from the sync edge to the SAV between 1 us and one line.
 
@@ -71,8 +72,8 @@ All runs are 720p60 unless noted. Times are simulated time and CPU time on the R
      - time
    * - ``+test=regs``
      - register map with the ADC on a constant blanking level
-     - reset values; writable and reserved bits with four patterns; ``EQ_TAPS`` found from which taps take a write, higher taps read 0; ``HSTEP`` and ``CFREQ`` staging, commit, high write alone and capture on a low read; read-only and unlisted addresses (all up to 3F, and a sample above) read 0 and change nothing; a frame cut short after 20 and 31 bits is discarded while the write before it stands; the next frame counts; frames at 1 MHz and with ``spi_sclk`` stopped; ``rst_n`` in read data releases ``spi_miso`` at once; a write in the first frame after ``rst_n``
-     - 0.56 ms, 0.82 s
+     - reset values; writable and reserved bits with four patterns; ``EQ_TAPS`` found from which taps take a write, higher taps read 0; ``HSTEP`` and ``CFREQ`` staging, commit, high write alone and capture on a low read; read-only and unlisted addresses (all up to 3F, and a sample above) read 0 and change nothing; a frame cut short after 20 and 31 bits is discarded while the write before it stands; the next frame counts; frames at 1 MHz and with ``spi_sclk`` stopped; ``rst_n`` in read data releases ``spi_miso`` at once; a write in the first frame after ``rst_n``; then ``test_mode`` set, with blanking level on ``adc_data`` around every rising ``core_clk`` edge and white around every falling one, and ``VLINE`` written in the one frame that the SPI logic then takes after ``rst_n``: the first active line that leaves the port is black in all 1,920 pixels
+     - 0.71 ms, 0.94 s
    * - ``+test=lock +fmt=0``
      - 1080p25 colour bars, then ``rst_n`` in mid-traffic
      - 5 lines against the model; after ``rst_n`` rises 50 ns before a sync edge, the first frame writes ``Y_GAIN``, reset values read back, the first two source lines each send one line, ``LINES`` counts them
@@ -113,8 +114,55 @@ All runs are 720p60 unless noted. Times are simulated time and CPU time on the R
      - ``adc_clk`` stopped in mid-line for 90 us, ``FORMAT`` written as 7
      - ``FORMAT`` 7 acts as 720p60; ``STATUS.adc_lost`` set and cleared again; at least three free-running lines, complete, black, 1,332 to 1,335 words apart, with ``V`` from the continued line numbers; lines against the model after the clock returns, and both locks held
      - 0.41 ms, 0.57 s
+   * - ``+test=adc_return``
+     - ``adc_clk`` stopped seven times with the samples held, and brought back at a different place each time (table below)
+     - ``STATUS.adc_lost`` set during each loss and clear after it, locks kept; every free-running line complete and black; no free-running line once the port has finished the line in progress at the return; every line at source timing from then on; a source line that starts while the port is idle sends one line, one that starts during a free-running line sends none; two or three lines against the model after each return
+     - 0.92 ms, 1.47 s
 
-The eleven runs take about 7.7 s of CPU together in the sign-off bench step, on a loaded machine.
+The twelve runs, which is the most that the sign-off bench takes, need about 11 s of CPU together in the sign-off bench step on a loaded machine.
+
+ADC clock returns
+~~~~~~~~~~~~~~~~~
+
+Each event of ``+test=adc_return`` stops ``adc_clk`` at a grid position ``h`` of a source line and holds the samples, so the datapath sees an unbroken stream and the model's lines still apply after the return. The return is timed against the port, from the SAV or EAV of the first free-running line or from the stop. At 720p60 a free-running line lasts 21.5 us and leaves 0.75 us of blanking before the next one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stop at ``h``
+     - return
+     - place at the port
+     - loss
+   * - 100 (burst, before the line's start)
+     - 300 ns after the EAV of the first free-running line
+     - blanking between free-running lines
+     - 24.4 us
+   * - 400 (early active video)
+     - 2 us after that SAV
+     - early in a free-running line
+     - 22.8 us
+   * - 900 (middle)
+     - 11 us after that SAV
+     - middle of a free-running line
+     - 25.1 us
+   * - 1500 (late)
+     - 20.5 us after that SAV
+     - late in a free-running line
+     - 26.5 us
+   * - 1640 (10 samples before the line end)
+     - 21.43 us after that SAV
+     - inside the EAV of a free-running line
+     - 25.5 us
+   * - 700
+     - 3 us after the stop
+     - inside the line that the source line started; no free-running line
+     - 3.0 us
+   * - 700
+     - 300 ns after the stop
+     - under the 64-cycle clock monitor
+     - 0.3 us
+
+A source line whose start falls within 150 ns of the moment the port becomes idle is not judged, because the bench takes its start from the SAV delay.
 
 Design review findings
 ----------------------
@@ -153,7 +201,7 @@ The other findings concern the floorplan, constraints and pads, and are covered 
 Case files
 ----------
 
-``python3 tests/gen_cases.py`` writes every file in ``tests/cases/`` (about 1.9 MB) in about three minutes; a case name as argument writes that case alone. It builds each source with ``model/source.py`` from exact time, adds the calibration ramps, decodes every exact start with ``model/vdec_model.py`` and prints the tolerance check. The model decodes with the six equalizer taps that ``+test=regs`` finds in the chip, since the taps above them take no part in adaptation. The files of a case are:
+``python3 tests/gen_cases.py`` writes every file in ``tests/cases/`` (about 2.2 MB) in a few minutes; a case name as argument writes that case alone. It builds each source with ``model/source.py`` from exact time, adds the calibration ramps, decodes every exact start with ``model/vdec_model.py`` and prints the tolerance check. The model decodes with the six equalizer taps that ``+test=regs`` finds in the chip, since the taps above them take no part in adaptation. The files of a case are:
 
 .. list-table::
    :header-rows: 1
@@ -173,18 +221,33 @@ Case files
    * - ``NAME.info.hex``
      - format, counts, ramp origins, ``TIP`` for each first sample, starts, exact comparison and event lines
 
+Coverage
+--------
+
+``signoff run signoff/vdec_chip.toml --only lock,design,bench,coverage,mutants`` with the twelve runs, on commit ``bd89675`` with this bench, counts 1,972 of 2,006 RTL lines (98.3%) and 1,011 of 1,031 branches (98.1%) against bars of 90%. The eleven runs before ``+test=adc_return`` and the test-mode part of ``+test=regs`` gave 98.3% and 97.9% on the RTL before that commit. No exclusion is used.
+
+The 20 branches not reached are:
+
+- saturation arms that colour bars and the virus never reach: ``chroma_demod`` U and V beyond 511, ``comb_filter`` luma outside 0 to 1023, ``equalizer`` level, error and tap limits, ``resampler`` output limits, and ``BURST_AMP`` of a burst with the wrong sign;
+- ``line_lock``: an edge in the second half of the line, an error beyond 512 samples (the ``HERROR`` clamp), two far errors in a row that drop the lock, and a negative corrected step;
+- the ``default`` arm of the ``mbist`` phase case, which no input reaches because the sequencer only moves between its six codes.
+
 Mutants
 -------
 
-With the eleven runs the sign-off mutant check catches 25 of 30 mutants of its draw over all modules and 14 of 20 in control logic. Five survivors of the first draw remain, and none of them can be told apart at the pins within the interface note:
+The same run catches 27 of 30 mutants of the draw over all modules (bar 26) and 14 of 20 in control logic (bar 14). Against run M3 the test-mode check of ``+test=regs`` catches the inverted ``core_clk`` input of the ADC clock mux, and the redraw after the comb change put a mutant that the long line of ``+test=lock +fmt=3`` catches in place of ``s1_active`` stuck at 1. None of the remaining survivors can be told apart at the pins within the interface note:
 
-- ``rtl/resampler.sv:120``, bit 6 of ``partial[0] + partial[1]`` stuck at 1. By our reading it is equivalent: the rounding constant 1024 only enters at bit 10, and forcing bit 6 leaves ``total[24:11]`` unchanged. This is an argument, not a proof. The tool's proof did not finish, so the mutant counts as a survivor.
-- ``rtl/comb_filter.sv:118``, ``s1_active`` stuck at 1. The comb then also sends samples outside the active window, and the formatter drops them by its own pixel range check. The formatter check (``in_active_h`` in ``rtl/output_formatter.sv:50``) survives in the control draw for the same reason, as each of the two hides the other.
+- ``rtl/resampler.sv:120``, bit 6 of ``partial[0] + partial[1]`` stuck at 1. It is equivalent. The output changes only when the sum's low 11 bits lie in 960 to 1023, and all of those have bit 6 set, so forcing the bit never moves ``total[24:11]``. The tool's proof did not finish.
 - ``rtl/video_out.sv:305``, ``!pixel_pop`` stuck at 1 in the credit count. A read meets a pop only while the queue fills, and the extra credits leave the queue shorter in steady state. A read returns before the next pop is due, so no word is late.
-- ``rtl/clock_mux.sv:9``, the ``core_clk`` input of the ADC clock mux inverted. It acts only with ``test_mode`` set. The ADC side then captures on the falling edge of ``core_clk``, which gives the same sample sequence half a cycle earlier, and the interface states no latency from ``adc_data`` to the datapath.
 - ``rtl/mbist_lane.sv:21``, ``|dout`` stuck at 0. Only a macro that reads a 1 where a 0 was written shows it, and the bench cannot put a fault into a macro.
 
-The added checks that catch the others are the exact comparison with both loops open, the state readback, ``VLINE`` across the 720p frame end, the unlocked start at 720p25 (an early-edge decision that only matters when ``edge_h + T - 2`` overflows 12 bits), the long line at 720p50 (a burst measured at ``h = 160`` is skipped on a line that snaps before it) and the line after ``ctrl.adc_reset`` with the resumed samples at the comb's centre (``adc_capture`` writing a sample of 0 on the first edge after the release).
+In control logic:
+
+- ``rtl/comb_filter.sv``, ``s1_stored`` without reset, and ``window_step`` stuck at 1 in the slot writes of ``line_word``. Both only change a slot before the sample that it is read for has been written again.
+- ``rtl/output_formatter.sv:264``, the line number taken on every sample rather than at ``h = S``. The samples that follow within the four cycles to the line start carry the same line number.
+- ``rtl/output_formatter.sv:50``, the upper bound of ``in_active_h`` stuck at 1. The comb already marks no sample past the active width as valid.
+- ``rtl/video_out.sv:48``, ``tick`` inverted. The port then takes each word one core cycle earlier, the word order is unchanged, and the interface states no latency from the source to the port at that resolution.
+- ``rtl/vdec_pkg.sv:14``, ``fmt_line_total`` of 1080p25 taken as 1650 in ``video_timing``. There it only adds to ``h`` when a snap moves it below zero, which needs a 1080p25 edge within about seven samples of the line end and more than eight samples off. No run starts unlocked at 1080p25.
 
 Limits
 ------
@@ -192,6 +255,8 @@ Limits
 - The bench does not vary the ADC data timing within its 0 to 4.5 ns window. Zero-delay simulation cannot check it.
 - ``CPHASE`` reads the moving accumulator, so its reset value is not checked. ``VLINE`` may read 0 or 1 after reset.
 - The virus and the workload are not compared for power here. Sign-off reports both figures.
-- Scan shift is outside this bench.
-- ADC clock return is tested at one position in the line. Returns at other positions, which the rule for started lines must also cover, are not yet tested.
-- A pause of the ADC clock shorter than the 64-cycle monitor within the first 95 or so pixels of a 1080p25 line lets the port overtake the formatter, and that line carries wrong pixels (its timing codes stay correct). The line in progress during ``ctrl.adc_reset`` is wrong from about pixel 636 on for the same reason. The interface note does not yet state either outcome, and the bench does not compare those lines.
+- Scan shift is outside this bench. Test mode is used only to check the capture edge of ``adc_data``, and there the SPI logic takes a single frame after ``rst_n``, because ``spi_cs_n`` no longer resets it.
+- The ADC clock returns with the samples held where they stopped, so the source never jumps. A return into a moved source, and the snap of the line lock that follows, is not tested.
+- The interface note does not give the time that the clock monitor needs to see the clock back (four ADC edges and a synchronizer in the RTL). The bench lets a free-running line start up to 200 ns after the return and only requires it to finish. A return just as the next free-running line is due was not placed; the nearest is the return inside the EAV, 0.75 us ahead of it.
+- The interface note does not state what the output line in progress carries when the clock is lost for longer than the monitor, either a line that a source line started or a free-running one cut by the return. The bench checks its timing codes and length only. While ``adc_lost`` is set, the RTL lets the port read the buffer without waiting for the formatter, so after the 3 us loss the line that the source line started may carry wrong pixels.
+- A pause shorter than the monitor, and ``ctrl.adc_reset``, leave the line in progress with wrong pixels, as the interface note states (within the first 95 or so pixels of a 1080p25 line the port overtakes the formatter, and after ``ctrl.adc_reset`` the line is wrong from about pixel 636 on). The bench does not compare that line. It compares the lines after it, following a 300 ns pause in ``+test=adc_return`` and the reset in ``+test=resets``.

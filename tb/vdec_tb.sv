@@ -162,6 +162,7 @@ module vdec_tb;
       "resets":   test_resets();
       "bist":     test_bist();
       "adc_loss": test_adc_loss();
+      "adc_return": test_adc_return();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

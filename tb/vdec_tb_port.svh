@@ -32,6 +32,17 @@
   int          free_run_lines = 0;
   longint      spacing_low = 0;      // words between SAVs while free-running
   longint      spacing_high = 0;
+  realtime     free_sav_time = 0.0;
+  realtime     free_end_time = 0.0;
+  int          free_closed_lines = 0;
+
+  // Source timing: every SAV at the same delay from its source line's sync edge
+  localparam real LATENCY_SPREAD = 100.0;
+  realtime     latency_ref = -1.0;   // checked once set
+  realtime     last_latency = 0.0;
+  realtime     line_held [TABLE_LINES];  // ADC clock stopped in the line ahead of its start
+  realtime     latency_low = 1.0e9;
+  realtime     latency_high = 0.0;
 
   function automatic logic [7:0] timing_code(input bit v, input bit h);
     return {1'b1, 1'b0, v, h, v ^ h, h, v, v ^ h};
@@ -167,6 +178,7 @@
 
     if (free_run) begin
       free_run_lines++;
+      free_sav_time = sav_time;
       if (last_sav_word >= 0) begin
         check(sav_word - last_sav_word >= spacing_low && sav_word - last_sav_word <= spacing_high,
               $sformatf("free-running lines %0d words apart, expected %0d to %0d",
@@ -183,6 +195,13 @@
     end
     last_sav_word = sav_word;
 
+    if (!free_run && line_source >= 0) begin
+      last_latency = sav_time - line_time[line_source] - line_held[line_source];
+      if (latency_ref >= 0.0) begin
+        check_latency(last_latency);
+      end
+    end
+
     if (line_source >= 0 && line_source >= v_check_from) begin
       number = output_line(line_source);
       expected_v = !active_line(case_format, number);
@@ -191,10 +210,20 @@
     end
   endtask
 
+  task automatic check_latency(input realtime latency);
+    latency_low = latency < latency_low ? latency : latency_low;
+    latency_high = latency > latency_high ? latency : latency_high;
+    check(latency >= latency_ref - LATENCY_SPREAD && latency <= latency_ref + LATENCY_SPREAD,
+          $sformatf("a line starts %0.1f ns after the sync edge of source line %0d, not at source timing (%0.1f ns)",
+                    latency, line_number(line_source), latency_ref));
+  endtask
+
   task automatic close_line();
     int slot;
     complete_lines++;
     if (free_run) begin
+      free_closed_lines++;
+      free_end_time = now_ns();
       if (!line_v) begin
         for (int pixel = 0; pixel < active_width(case_format); pixel++) begin
           if (line_words[pixel] != BLANK_WORD) begin

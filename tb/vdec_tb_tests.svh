@@ -80,7 +80,7 @@
     int tap_count;
     logic [15:0] patterns [4] = '{16'hFFFF, 16'h0000, 16'hA5A5, 16'h5A5A};
 
-    deadline = 1.0e6;
+    deadline = 1.5e6;
     adc_constant = 1'b1;
     chip_reset();
     port_expect_quiet(0.0);
@@ -221,6 +221,73 @@
     expect_register(EQ_MU, 16'h0009, " (written in the first frame after reset)");
     expect_register(Y_GAIN, 16'h015E, " (reset value after rst_n)");
     expect_register(CTRL, 16'h0000, " (reset value after rst_n)");
+    test_mode_capture();
+  endtask
+
+  // TEST MODE
+  // With test_mode set, core_clk clocks the ADC side and adc_data is taken on its rising edge.
+  // The pins carry blanking level around every rising edge and white around every falling
+  // edge, both changes inside the 0 to 4.5 ns window, so only rising-edge capture gives black.
+  // The SPI shift logic then runs on core_clk from the release of rst_n, which leaves one frame.
+  task automatic test_mode_capture();
+    logic [31:0] frame;
+    logic [15:0] code;
+    int wrong;
+    int lines;
+
+    port_on = 1'b0;
+    adc_stopped = 1'b1;
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    wait_cycles(4);
+    @(negedge core_clk);
+    rst_n = 1'b1;
+
+    // VLINE = 41, so that active line 42 follows the first two lines through the comb
+    frame = {1'b0, VLINE, 8'h00, 16'd41};
+    spi_cs_n = 1'b0;
+    for (int bit_number = 31; bit_number >= 0; bit_number--) begin
+      spi_mosi = frame[bit_number];
+      @(posedge core_clk);
+      #1.0;
+    end
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+
+    lines = 0;
+    wrong = 0;
+    fork
+      forever begin
+        @(posedge core_clk);
+        #1.0;
+        adc_data = 10'd896;
+        #3.4;
+        adc_data = 10'd256;
+      end
+      begin
+        // each word stands for two core cycles
+        while (lines == 0) begin
+          @(negedge core_clk);
+          if (vout_data === 16'hFFFF) begin
+            repeat (6) @(negedge core_clk);
+            code = vout_data;
+            if (code == {2{timing_code(1'b0, 1'b0)}}) begin
+              for (int pixel = 0; pixel < 1920; pixel++) begin
+                repeat (2) @(negedge core_clk);
+                if (vout_data !== BLANK_WORD) begin
+                  wrong++;
+                end
+              end
+              lines++;
+            end
+          end
+        end
+      end
+    join_any
+    disable fork;
+    check(wrong == 0, $sformatf("test mode: %0d of 1920 pixels of a black line are not 1080", wrong));
+    $display("[%0.1f ns] test mode: an active line of %0d wrong pixels", now_ns(), wrong);
+    test_mode = 1'b0;
   endtask
 
   // FORMATS
@@ -546,4 +613,152 @@
     check_delivered(line_count - 5, line_count - 3);
     spi_read(STATUS, value);
     check(value[2:0] == 3'b011, $sformatf("STATUS reads %04h after the ADC clock came back, not locked", value));
+  endtask
+
+  // ADC CLOCK RETURNS AT SEVERAL POSITIONS
+  // Each event stops adc_clk at a position of a source line, with the samples held, and brings it
+  // back at a position of the port's line: after the stop, after the SAV of the first free-running
+  // line or after its EAV. The datapath sees an unbroken stream, so the lines after each return
+  // are compared with the model.
+  typedef enum int {AFTER_STOP, AFTER_SAV, AFTER_EAV} return_anchor_t;
+
+  typedef struct {
+    int             stop_h;     // grid samples after the sync edge
+    return_anchor_t anchor;
+    real            delay_ns;
+  } adc_return_t;
+
+  localparam real WORD_NS = 16.6667;
+
+  adc_return_t returns [7] = '{
+    '{100,  AFTER_EAV,  300.0},                  // port blanking between free-running lines
+    '{400,  AFTER_SAV,  2000.0},                 // early in a free-running line
+    '{900,  AFTER_SAV,  11000.0},                // middle
+    '{1500, AFTER_SAV,  20500.0},                // late
+    '{1640, AFTER_SAV,  1285.5 * WORD_NS},       // inside the EAV, just before the source line end
+    '{700,  AFTER_STOP, 3000.0},                 // inside the source line's own output line
+    '{700,  AFTER_STOP, 300.0}                   // a pause under the clock monitor
+  };
+
+  // The source stands still while the clock is stopped, so a line whose start was still to come starts that much later
+  task automatic hold_line(input int index, input realtime stopped, input realtime restored);
+    if (stopped < line_time[index] + latency_ref - 2.0 * WORD_NS) begin
+      line_held[index] = restored - stopped;
+    end
+  endtask
+
+  task automatic test_adc_return();
+    int first;
+    int index;
+    int free_before;
+    int closed_before;
+    realtime stopped [7];
+    realtime restored [7];
+    realtime idle_from [7];
+    realtime target;
+    realtime start;
+    logic [15:0] value;
+    logic [15:0] previous;
+
+    deadline = 2.0e6;
+    setup_case("adc_return");
+    first = start_line(0);
+    spacing_low = longint'(line_total(case_format) * 80 / 99) - 1;
+    spacing_high = longint'((line_total(case_format) * 80 + 98) / 99) + 1;
+    wait_line(first + 2);
+    latency_ref = last_latency;
+    $display("[%0.1f ns] lines start %0.1f ns after their sync edge", now_ns(), latency_ref);
+
+    foreach (returns[number]) begin
+      index = event_line(number);
+      free_before = free_run_lines;
+      closed_before = free_closed_lines;
+      spi_read(STATUS, previous);
+      wait_drive(edge_sample(index) + int'(returns[number].stop_h * 1000.0 / 74.25 / 10.0));
+      adc_stopped = 1'b1;
+      stopped[number] = now_ns();
+
+      // a pause under the monitor
+      if (returns[number].anchor == AFTER_STOP && returns[number].delay_ns < 500.0) begin
+        #(returns[number].delay_ns);
+        adc_stopped = 1'b0;
+        restored[number] = now_ns();
+        idle_from[number] = now_ns();
+        hold_line(index, stopped[number], restored[number]);
+        continue;
+      end
+
+      // lost: free-running from the end of the line in progress, unless the clock is back first
+      fork
+        begin
+          #(700.0);
+          spi_read(STATUS, value);
+          check(value[2], $sformatf("STATUS reads %04h with the ADC clock lost", value));
+        end
+        begin
+          if (returns[number].anchor != AFTER_STOP) begin
+            wait (!in_line);
+            free_run = 1'b1;
+            last_sav_word = -1;
+          end
+        end
+      join
+
+      case (returns[number].anchor)
+        AFTER_SAV: begin
+          wait (free_run_lines > free_before);
+          target = free_sav_time + returns[number].delay_ns;
+        end
+        AFTER_EAV: begin
+          wait (free_closed_lines > closed_before);
+          target = free_end_time + returns[number].delay_ns;
+        end
+        default: begin
+          target = stopped[number] + returns[number].delay_ns;
+        end
+      endcase
+      #(target - now_ns());
+      adc_stopped = 1'b0;
+      restored[number] = now_ns();
+      hold_line(index, stopped[number], restored[number]);
+
+      // A free-running line that the monitor starts before it sees the clock must finish.
+      // From then on, every line starts at source timing.
+      #(200.0);
+      wait (!in_line);
+      idle_from[number] = free_run ? free_end_time : restored[number];
+      free_run = 1'b0;
+      $display("[%0.1f ns] ADC clock back after %0.1f us, %0d free-running lines, port idle from %0.1f ns",
+               now_ns(), (restored[number] - stopped[number]) / 1000.0, free_run_lines - free_before,
+               idle_from[number]);
+      if (returns[number].anchor != AFTER_STOP) begin
+        check(free_run_lines > free_before, "no free-running line while the ADC clock was lost");
+      end
+      wait_line(index + 1);
+      spi_read(STATUS, value);
+      check(!value[2] && (value[1:0] & previous[1:0]) == previous[1:0],
+            $sformatf("STATUS reads %04h after the ADC clock came back, %04h before it stopped", value, previous));
+    end
+
+    wait_line_end(line_count - 1);
+    finish_compare();
+    check_delivered(first + 1, event_line(0) - 1);
+
+    // A source line is sent when it starts with the port idle, and only then. Its start is
+    // taken as the SAV time less two output clocks, and a margin covers both ends.
+    foreach (returns[number]) begin
+      index = event_line(number);
+      for (int line = index; line < index + 4; line++) begin
+        start = line_time[line] + line_held[line] + latency_ref - 2.0 * WORD_NS;
+        if (start < stopped[number] || start > idle_from[number] + 150.0) begin
+          check(delivered[line] == 1, $sformatf("source line %0d started with the port idle and sent %0d lines",
+                                                line_number(line), delivered[line]));
+        end else if (start < idle_from[number] - 150.0) begin
+          check(delivered[line] == 0, $sformatf("source line %0d started during a free-running line and sent %0d lines",
+                                                line_number(line), delivered[line]));
+        end
+      end
+    end
+    check_delivered(event_line(6) + 1, line_count - 3);
+    $display("lines started %0.1f to %0.1f ns after their sync edge", latency_low, latency_high);
   endtask

@@ -368,6 +368,9 @@ CASE_LIST = [
          setup=2500, second_ramp=True),
     Case("bist", 4, 100, marked_bars, (0, 9, 18), ((1, 2), (10, 2), (19, 2)), events=(13,), setup=6600),
     Case("adc_loss", 4, 100, marked_bars, (0,), ((1, 2), (7, 2)), events=(3,), format_code=7),
+    Case("adc_return", 4, 200, marked_bars, (0,), ((1, 2), *((offset + 2, 2) for offset in range(3, 20, 4)),
+                                                   (24, 3), (28, 3)),
+         events=tuple(range(3, 28, 4))),
     Case("exact", 0, 1114, marked_bars, (0,), ((1, 8),), events=(10, 11, 12, 13), tail=3, loop=0x000C,
          exact_match=True, probes=(9, 16)),
 ]
