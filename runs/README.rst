@@ -92,6 +92,10 @@ Function runs:
      - ``0aad15a``
      - ``signoff run --only mutants``, eleven runs with the exact comparison
      - OPEN: 25 of 30 caught (bar 26), control 14 of 20 (bar 14); five survivors argued in the verification plan
+   * - M4
+     - ``fbdeb5d``
+     - ``signoff run --only lock,design,bench,coverage,mutants``, twelve runs
+     - mutants 27 of 30 caught (bar 26), control 14 of 20 (bar 14); coverage 98.31% of lines and 98.06% of branches (bar 90%); bench passes
    * - S1
      - ``54a7dd0``
      - ``make scan-shift``, ``scan-shift-bad`` and ``bist-netlist`` on the netlist written from ``4_groute.odb`` and ``5_cts.odb``

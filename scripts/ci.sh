@@ -36,8 +36,9 @@ step cases bash -c 'python3 tests/gen_cases.py > build/ci/gen_cases.log && git d
 # UNIT BENCHES
 step unit bash tests/unit/run.sh
 
-# TOP-LEVEL BENCH AND MUTANTS
-step bench signoff_ok build/ci/bench.log signoff run signoff/vdec_chip.toml -j 8 --only lock,design,bench,mutants --out build/signoff/ci-bench
+# TOP-LEVEL BENCH, COVERAGE AND MUTANTS
+step bench signoff_ok build/ci/bench.log signoff run signoff/vdec_chip.toml -j 8 --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci-bench
 
 # FOUR-STATE RESET SIMULATION
 step fourstate make fourstate
