@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/vdec_chip.toml
 JOBS ?= 8
 
-.PHONY: all tables cases unit bench mutants ci signoff clean
+.PHONY: all tables cases unit bench mutants ci signoff own-checks clean
 
 all: bench
 
@@ -33,8 +33,14 @@ ci:
 	bash scripts/ci.sh
 
 # SIGN-OFF
-signoff:
-	signoff run $(CONFIG) -j $(JOBS)
+# The command's verdict and the project's own checks are both reported, whichever fails first.
+signoff: final
+	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/vdec_chip; status=$$?; \
+	  bash scripts/own_checks.sh || status=1; \
+	  exit $$status
+
+own-checks:
+	bash scripts/own_checks.sh
 
 clean:
 	rm -rf build/vdec_chip build/signoff

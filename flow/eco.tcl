@@ -101,6 +101,7 @@ if {$mode eq "shift"} {
 } elseif {"slow" in $corners} {
   repair_design
   repair_setup 10
+  repair_design
   repair_timing -hold -hold_margin 0.05 -verbose
 } else {
   detailed_placement

@@ -91,15 +91,19 @@ $(FLOW_BUILD)/6_groute.odb: $(FLOW_BUILD)/5_cts.odb $(FLOW_BUILD)/route_global.s
 $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/6_groute.odb $(FLOW_BUILD)/route.stamp
 	$(OPENROAD) flow/route_detail.tcl 2>&1 | tee $(FLOW_BUILD)/7_route.log; test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
 
-# The ECO runs one round a corner in the functional mode (setup and hold at the slow corner, then hold at
-# the fast corner), and a third round repairs hold in the shift mode at both corners.
+# The ECO runs one round a corner and mode, each with a single corner loaded, since a session with several
+# mixes their latencies on the generated video and forwarded clocks: setup and hold at the slow corner, then
+# hold at the fast corner in the functional mode, then hold in the shift mode at each corner.
+ECO_ROUNDS := func:slow:7_route:7_eco_slow func:fast:7_eco_slow:7_eco_fast \
+  shift:slow:7_eco_fast:7_eco_shift_slow shift:fast:7_eco_shift_slow:8_final
+
 $(FLOW_BUILD)/8_final.odb: $(FLOW_BUILD)/7_route.odb $(FLOW_BUILD)/eco.stamp
-	CORNERS=slow ECO_INPUT=7_route ECO_OUTPUT=7_eco_slow $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/7_eco_slow.log; \
-	  test $${PIPESTATUS[0]} -eq 0 || exit 1
-	CORNERS=fast ECO_INPUT=7_eco_slow ECO_OUTPUT=7_eco_fast $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/7_eco_fast.log; \
-	  test $${PIPESTATUS[0]} -eq 0 || exit 1
-	CORNERS="slow fast" SDC_FILE=constraints/vdec_chip_shift.sdc ECO_INPUT=7_eco_fast ECO_OUTPUT=8_final \
-	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/8_final.log; test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
+	@for round in $(ECO_ROUNDS); do \
+	  IFS=: read mode corner input output <<< "$$round"; \
+	  CORNERS=$$corner SDC_FILE=constraints/vdec_chip_$$mode.sdc ECO_INPUT=$$input ECO_OUTPUT=$$output \
+	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/$$output.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }; \
+	done
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/8_final.odb $(FLOW_BUILD)/final.stamp
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/6_final.log; test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
@@ -161,7 +165,6 @@ gds: $(FLOW_BUILD)/6_final.gds
 # Everything from a clean checkout to the database and GDS that sign-off reads
 final: $(FLOW_BUILD)/6_final.gds final-timing
 
-signoff: final
 
 # CHECKS
 # Each mode is read in a session of its own, since a second SDC would add to the first.

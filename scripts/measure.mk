@@ -1,4 +1,4 @@
-.PHONY: measure-clock measure-clock-bad measure-size measure-size-bad
+.PHONY: measure-clock measure-clock-bad measure-size measure-size-bad measure-power measure-power-bad
 
 MEASURE_BUILD := build/measure
 MEASURE_DB ?= build/vdec_chip/5_cts.odb
@@ -51,3 +51,26 @@ measure-size-bad:
 	$(MEASURE_LINES) $(MEASURE_BUILD)/size_added_cells.log; \
 	test $$status -ne 0 && grep -q '^FAIL placed cells .* ceiling' $(MEASURE_BUILD)/size_added_cells.log
 	@echo "measure-size-bad: the added cells are reported"
+
+# SUSTAINED WORKLOAD AGAINST THE POWER VIRUS
+# The final database is read unless a database is named on the command line or in the environment.
+POWER_DB := $(if $(filter command line environment,$(origin MEASURE_DB)),$(MEASURE_DB),build/vdec_chip/6_final.odb)
+MEASURE_POWER := MEASURE_DB=$(POWER_DB) MEASURE_SPEF=$(MEASURE_SPEF) FLOW_DIR=$(CURDIR)/flow \
+  BUILD_DIR=$(CURDIR)/build/vdec_chip THREADS=4 bash scripts/measure_power.sh
+
+measure-power:
+	@mkdir -p $(MEASURE_BUILD)
+	@$(MEASURE_POWER) --build $(MEASURE_BUILD)/power > $(MEASURE_BUILD)/power.log 2>&1; \
+	status=$$?; \
+	$(MEASURE_LINES) $(MEASURE_BUILD)/power.log; \
+	exit $$status
+
+# Each run's activity stands in for the other's, so the workload has the virus's activity and has to fail.
+measure-power-bad:
+	@mkdir -p $(MEASURE_BUILD)
+	@$(MEASURE_POWER) --build $(MEASURE_BUILD)/power_swapped --swap > $(MEASURE_BUILD)/power_swapped.log 2>&1; \
+	status=$$?; \
+	$(MEASURE_LINES) $(MEASURE_BUILD)/power_swapped.log; \
+	test $$status -ne 0 && grep -q '^FAIL standard-cell power of the sustained workload' $(MEASURE_BUILD)/power_swapped.log \
+	  && grep -q '^measure_power workload_mw' $(MEASURE_BUILD)/power_swapped.log
+	@echo "measure-power-bad: the swapped activities are reported"

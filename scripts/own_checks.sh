@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Runs the project's own checks on the final database and netlist, each with its bad case.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+final=build/vdec_chip/6_final.odb
+spef=build/vdec_chip/6_final.spef
+for file in $final $spef; do
+  [ -f "$file" ] || { echo "FAIL missing $file, run make final"; exit 1; }
+done
+
+passed=0
+failed=0
+failures=()
+
+check() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+}
+
+# NETLIST SIMULATIONS
+check scan-shift make -s scan-shift NETLIST_DB=$final
+check scan-shift-bad make -s scan-shift-bad NETLIST_DB=$final
+check bist-netlist make -s bist-netlist NETLIST_DB=$final
+check fourstate make -s fourstate
+check fourstate-bad make -s fourstate-bad
+
+# MEASUREMENTS
+check measure-size make -s measure-size MEASURE_DB=$final
+check measure-size-bad make -s measure-size-bad MEASURE_DB=$final
+check measure-clock make -s measure-clock MEASURE_DB=$final MEASURE_SPEF=$spef
+check measure-clock-bad make -s measure-clock-bad MEASURE_DB=$final
+check measure-power make -s measure-power MEASURE_DB=$final MEASURE_SPEF=$spef
+check measure-power-bad make -s measure-power-bad MEASURE_DB=$final MEASURE_SPEF=$spef
+
+echo "failed checks: ${failures[*]:-none}"
+echo "own checks: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
