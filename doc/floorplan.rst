@@ -25,12 +25,12 @@ plus twice the bottom margin of 362.88 um (96 rows). With the current netlist th
 ========================  =============================
 item                      value
 ========================  =============================
-die                       3,210.00 x 1,806.84 um
-core                      2,490.00 x 1,081.08 um
-rows                      286 rows of CoreSite (0.48 x 3.78 um)
+die                       3,210.00 x 1,810.62 um
+core                      2,490.00 x 1,084.86 um
+rows                      287 rows of CoreSite (0.48 x 3.78 um)
 macro area                0.760 mm2
 cell area at floorplan    0.635 mm2
-utilization at placement  53.5%
+utilization at placement  53.3% (run R7)
 ========================  =============================
 
 The height is recomputed at each floorplan from the netlist, until it is fixed with ``CORE_HEIGHT``.
@@ -213,6 +213,16 @@ After the tree the mode's SDC is read again with ``::clock_tree_built`` set, clo
 all corners with a margin of 0.05 ns. SRAM inputs need up to 0.96 ns of hold, so most hold buffers sit on
 the macros' address, data and control pins.
 
+The functional constraints time a path between two domains as a crossing, with no hold check. In the
+``shift`` mode every domain is clocked from the ``core_clk`` pad through its own tree, so the same paths
+are checked for hold there, and ``scan_in`` meets flops clocked 2 to 3 ns after the pad. A second session
+after the tree reads the shift constraints and repairs hold before routing (run R7: -2.06 ns to -0.29 ns
+at the slow corner).
+
+Setup repair can string chains of single-fanout ``rebuffer`` cells onto a path and then fail on it (40 in a
+row in run R6, 4 ns of delay). After each setup repair the flow removes every ``rebuffer`` cell that feeds
+or is fed by another one, and repairs again without buffering.
+
 A session that loads several corners mixes their latencies on a generated clock. There ``video_clk`` gets
 the slow latency up to the divider at the fast corner, and ``vout_clk`` the slow pad delay, which reads as
 a hold miss of 5.5 ns on ``vout_data`` that does not exist. Final timing and the ECO rounds therefore run in
@@ -255,8 +265,9 @@ hold, fast             -0.128 ns on ``vout_data`` (4 ports), -0.073 ns on
 ECO
 ---
 
-``flow/eco.tcl`` repairs what is left on the routed database. Each round loads a single corner. The slow
-round repairs slew, fanout, setup and hold with the resizer. In the fast round the resizer gives up on the
+``flow/eco.tcl`` repairs what is left on the routed database. Each round loads a single corner and one
+mode's constraints: the slow and fast rounds in ``func``, then a slow and a fast round in ``shift``, which
+repair hold only. The slow ``func`` round repairs slew, fanout, setup and hold with the resizer. In the fast round the resizer gives up on the
 video port (RSZ-0064), so a ``sg13g2_dlygate4sd1_1`` goes in front of each pin with less than 0.05 ns of
 hold slack, at most three a pin. A round takes out the fill, routes the database globally afresh, makes its
 changes on those routes, legalizes with every unchanged cell locked, destroys the wires of each net whose
@@ -294,6 +305,12 @@ Flow
 The flow is plain OpenROAD Tcl in ``flow/``, driven by ``flow/flow.mk``. A stage reruns when the content of
 its inputs or settings changes, since each depends on a stamp that holds their hash.
 
+Synthesis, repair and sign-off read one set of timing views: the platform's standard-cell Liberty (revision
+0.1.3; the kit's own copy is a later revision) and the kit's pad and SRAM Liberty. The platform's copy of
+the 512x64 SRAM view gives the ``A_DOUT`` capacitance limit as 6.4e-14 in a file whose unit is the
+picofarad, which stops the resizer (RSZ-0169). The kit's copy says 0.064 and differs in nothing else, so the
+sign-off configuration names the kit's views for that macro.
+
 ==================  ===================================  ===========================================
 target              database                             steps
 ==================  ===================================  ===========================================
@@ -306,11 +323,12 @@ target              database                             steps
 ``groute``          ``build/vdec_chip/4_groute.odb``     global route on Metal1 to Metal5, repair
                                                          on the routed parasitics, incremental route
 ``cts``             ``build/vdec_chip/5_cts.odb``        clock trees, SRAM and gate balancing, setup
-                                                         and hold repair, detailed placement
+                                                         and hold repair, detailed placement; hold
+                                                         repair in the shift constraints
 ``route_global``    ``build/vdec_chip/6_groute.odb``     global route, slew repair, antenna repair
 ``route``           ``build/vdec_chip/7_route.odb``      fill cells, detailed route, antenna rounds
-``eco``             ``build/vdec_chip/8_final.odb``      a slow and a fast ECO round, each on a
-                                                         fresh global route
+``eco``             ``build/vdec_chip/8_final.odb``      slow and fast ECO rounds in ``func`` and in
+                                                         ``shift``, each on a fresh global route
 ``gds``             ``build/vdec_chip/6_final.odb``,     final database, DEF, netlist and SPEF,
                                                          GDS with seal ring and fill
                     ``build/vdec_chip/6_final.gds``

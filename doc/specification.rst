@@ -231,3 +231,24 @@ Sizing
 ------
 
 ``EQ_TAPS`` (6 to 12) is the one sizing parameter, and it changes no throughput. It was set after the first synthesis and placement to bring the placed cell count (no fill, tap or decap) nearest 32,000. At 8 taps the chip placed 55,898 cells, and each tap costs about 2,600, because the kit has no full-adder cell and every multiplier takes about twice the cells of our first estimate. We therefore use 6 taps, the smallest legal value. The chip then places about 47,000 cells (runs R2 and R4), above the plan and inside the ceiling of 64,000.
+
+Outline
+-------
+
+The core outline follows from the placed cell area at 53% utilization, with the core 2,490 um wide between the pad rows and a height in whole rows of 3.78 um. With the frozen RTL this gives:
+
+=================  ==============================================
+item               value
+=================  ==============================================
+core               2,490.00 x 1,084.86 um, 2,701,041 um2
+die                3,210.00 x 1,810.62 um, 5,812,090 um2
+utilization        53.3% after placement (run R7)
+=================  ==============================================
+
+The die width is set by the south pad row and the die height by the core height plus the pad ring, as the floorplan note derives.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``bd89675``. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, and names it in its commit message.
+

@@ -58,8 +58,11 @@ $(FLOW_BUILD)/route.stamp: FORCE
 $(FLOW_BUILD)/eco.stamp: FORCE
 	$(call stamp,,$(FLOW_BUILD)/7_route.odb $(SDC_FILES) $(FLOW_COMMON) flow/eco.tcl)
 
+$(FLOW_BUILD)/eco_extracted.stamp: FORCE
+	$(call stamp,,$(FLOW_BUILD)/8_final.odb $(SDC_FILES) $(FLOW_COMMON) flow/eco_extracted.tcl flow/extract.tcl flow/parasitics.tcl)
+
 $(FLOW_BUILD)/final.stamp: FORCE
-	$(call stamp,,$(FLOW_BUILD)/8_final.odb $(SDC_FILES) $(FLOW_COMMON) flow/final.tcl)
+	$(call stamp,,$(FLOW_BUILD)/9_eco.odb $(SDC_FILES) $(FLOW_COMMON) flow/final.tcl flow/parasitics.tcl)
 
 $(FLOW_BUILD)/gds.stamp: FORCE
 	$(call stamp,$(GDS_FILES),$(FLOW_BUILD)/6_final.def flow/flow.mk flow/fill.py)
@@ -105,7 +108,20 @@ $(FLOW_BUILD)/8_final.odb: $(FLOW_BUILD)/7_route.odb $(FLOW_BUILD)/eco.stamp
 	  test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }; \
 	done
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/8_final.odb $(FLOW_BUILD)/final.stamp
+# The last rounds repair on the extracted layout, setup and slew at the slow corner and hold at the fast one.
+EXTRACTED_ROUNDS := slow:8_final:9_eco_slow fast:9_eco_slow:9_eco
+
+$(FLOW_BUILD)/9_eco.odb: $(FLOW_BUILD)/8_final.odb $(FLOW_BUILD)/eco_extracted.stamp
+	@for round in $(EXTRACTED_ROUNDS); do \
+	  IFS=: read corner input output <<< "$$round"; \
+	  ECO_INPUT=$$input ECO_SPEF=$(FLOW_BUILD)/$${output}_input.spef $(OPENROAD) flow/extract.tcl \
+	    > $(FLOW_BUILD)/$${output}_extract.log 2>&1 || { rm -f $@; exit 1; }; \
+	  CORNERS=$$corner ECO_INPUT=$$input ECO_OUTPUT=$$output ECO_SPEF=$(FLOW_BUILD)/$${output}_input.spef \
+	    $(OPENROAD) flow/eco_extracted.tcl 2>&1 | tee $(FLOW_BUILD)/$$output.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }; \
+	done
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/9_eco.odb $(FLOW_BUILD)/final.stamp
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/6_final.log; test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
 
 $(FLOW_BUILD)/6_final.def: $(FLOW_BUILD)/6_final.odb
@@ -117,7 +133,7 @@ groute: $(FLOW_BUILD)/4_groute.odb
 cts: $(FLOW_BUILD)/5_cts.odb
 route_global: $(FLOW_BUILD)/6_groute.odb
 route: $(FLOW_BUILD)/7_route.odb
-eco: $(FLOW_BUILD)/8_final.odb
+eco: $(FLOW_BUILD)/9_eco.odb
 
 # TIMING BY CORNER
 # The forwarded video clock is judged in a session with one corner loaded, as a session with several mixes
@@ -142,7 +158,9 @@ GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_i
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz
 
 # The SRAM views hold empty bit-cell placeholders, which the merge may leave empty. The seal ring's
-# width parameter runs north-south, so it takes the die height.
+# width parameter runs north-south, so it takes the die height. Fill on every layer from Activ to Metal5
+# comes from flow/fill.py, because the kit's filler.py puts metal inside the macros and pads and leaves
+# Metal2 to Metal5 under 25% in windows over routed logic. TopMetal1 and TopMetal2 get no fill.
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/gds.stamp
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(FLOW_BUILD)/klayout.lyt --reference-dir $(FLOW_BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map \
@@ -155,10 +173,8 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/gds.stamp
 	  -rd seal_file=$(FLOW_BUILD)/sealring.gds -rd out_file=$(FLOW_BUILD)/6_merged.gds \
 	  -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
 	  2>&1 | tee $(FLOW_BUILD)/6_merge.log; test $${PIPESTATUS[0]} -eq 0 || exit 1
-	$(KLAYOUT_KIT) -r $(KLAYOUT_TECH)/tech/scripts/filler.py -rd output_file=$(CURDIR)/$(FLOW_BUILD)/6_metal_fill.gds \
-	  -rd no_activ $(FLOW_BUILD)/6_merged.gds 2>&1 | tee $(FLOW_BUILD)/6_fill.log; test $${PIPESTATUS[0]} -eq 0 || exit 1
-	klayout -zz -rd input_file=$(FLOW_BUILD)/6_metal_fill.gds -rd output_file=$@ -r flow/fill.py \
-	  2>&1 | tee -a $(FLOW_BUILD)/6_fill.log; test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
+	klayout -zz -rd input_file=$(FLOW_BUILD)/6_merged.gds -rd output_file=$@ -rd threads=$(THREADS) -r flow/fill.py \
+	  2>&1 | tee $(FLOW_BUILD)/6_fill.log; test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
 
 gds: $(FLOW_BUILD)/6_final.gds
 

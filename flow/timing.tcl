@@ -1,7 +1,8 @@
 source $::env(FLOW_DIR)/setup.tcl
 load_stage 6_final
 set_propagated_clock [all_clocks]
-read_spef $build/6_final.spef
+source $flow_dir/parasitics.tcl
+read_corner_spef $build/6_final.spef $corners
 
 # REPORTS
 source $flow_dir/reports.tcl

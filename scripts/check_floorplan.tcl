@@ -251,7 +251,7 @@ if {$stitched == 0} {
       if {$inst eq ""} {
         break
       }
-      if {$pin eq "c2p"} {
+      if {$pin eq "A"} {
         set reached 1
         break
       }

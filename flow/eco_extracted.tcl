@@ -1,0 +1,187 @@
+source $::env(FLOW_DIR)/setup.tcl
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+read_db $build/$input.odb
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+# The ECO rounds on global routes met setup where the extracted layout misses it by 1.6 ns (run R7): long
+# wires from weak gates that the estimate did not see. This round times the layout as sign-off does and
+# repairs on those parasitics. Nets that the repair creates are estimated from the platform's wire RC.
+# Extraction rewrites the wires, so it runs in a session of its own (flow/extract.tcl) and this one reads
+# the SPEF that it wrote.
+source $flow_dir/parasitics.tcl
+read_corner_spef $::env(ECO_SPEF) $corners
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal Metal1-Metal5
+source $flow_dir/reports.tcl
+report_corners ${input}_extracted_[join $corners _]
+
+# NETLIST BEFORE THE REPAIR
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend names "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+set pins_before [net_pins $block]
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# CLOCK FANOUT
+# The Liberty fanout limit of 8 holds on clock nets, which repair_design leaves alone. A tree buffer with
+# more sinks has them split between two new buffers, by position.
+proc split_clock_fanout {} {
+  set split 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      }
+    }
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set half [expr {[llength $loads] / 2}]
+    foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+      set pins [lmap load $group {lindex $load 1}]
+      set box [[sta::sta_to_db_pin [lindex $pins 0]] getBBox]
+      incr split
+      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
+        -location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]] \
+        -buffer_name clock_split_$split -net_name clock_split_net_$split
+    }
+    puts "Clock fanout: [$net getName] had [llength $loads] sinks"
+  }
+}
+
+# HOLD DELAYS
+# The resizer cannot buffer on these parasitics (RSZ-0075), so a delay cell goes in front of each pin with
+# less than 0.05 ns of hold slack, up to three a pin, at the net's driver. Ports take it at their pad.
+proc hold_delays {} {
+  for {set round 0} {$round < 3} {incr round} {
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0.05 -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [get_property $path_end endpoint]
+      set name [get_full_name $pin]
+      if {[string first / $name] < 0} {
+        foreach iterm [[[[ord::get_db_block] findBTerm $name] getNet] getITerms] {
+          if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+            set pin [get_pins "[[$iterm getInst] getName]/c2p"]
+          }
+        }
+      }
+      lappend pins $pin
+    }
+    if {![llength $pins]} {
+      break
+    }
+    foreach pin $pins {
+      foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+          set box [$iterm getBBox]
+        }
+      }
+      incr ::hold_delays
+      insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+        -location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]] \
+        -buffer_name hold_extracted_$::hold_delays -net_name hold_extracted_net_$::hold_delays
+    }
+    puts "Hold delays: [llength $pins] delay cells"
+  }
+}
+set hold_delays 0
+
+# REPAIR
+# The slow round repairs slew, capacitance, clock fanout, setup and recovery, mostly by sizing and pin
+# swaps; the fast round adds hold delays.
+remove_fillers
+global_route -congestion_iterations 50
+global_route -start_incremental
+detailed_placement
+if {"slow" in $corners} {
+  split_clock_fanout
+  repair_design
+  repair_timing -setup -max_passes 10 -skip_buffer_removal -verbose
+} else {
+  hold_delays
+}
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# Unchanged cells are locked, so that legalization moves only new and resized cells.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Every net whose pins changed or moved loses its wires and is routed again.
+set changed 0
+dict for {name pins} [net_pins $block] {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "ECO: $changed nets to route again"
+global_route -end_incremental
+
+# DETAILED ROUTE
+set route_options [list -output_drc $build/reports/${output}_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_options
+
+# ANTENNAS
+unset_dont_use sg13g2_antennanp
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  detailed_route {*}$route_options
+  incr rounds
+}
+set_dont_use sg13g2_antennanp
+
+# FILL
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+check_antennas -report_file $build/reports/${output}_antennas.rpt
+
+save_stage $output
