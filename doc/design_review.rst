@@ -34,7 +34,7 @@ Plan review
      - The ``bist`` mode defined only ``core_clk``, while ``test_mode`` = 0 runs the ADC and SPI clocks and the divider, so their registers were unclocked in that mode.
      - serious
      - ``bist`` is ``func`` with BIST running, with the same clocks and port budgets.
-     - ``signoff run --early`` in CI in all three modes
+     - ``signoff run --early`` in CI in all three modes; run R8 times ``bist`` with every clock (``clocks`` passes; setup -0.510 ns in the comb, the same path as ``func``)
    * - 5
      - The comb received one U/V pair a sample. At 1080p25 that is 640 words for a 512-word chroma delay, so the line edges take wrong chroma.
      - serious
@@ -59,17 +59,17 @@ Plan review
      - A video launch on a falling ``core_clk`` edge is timed against the next ``vout_clk`` edge, about 3.3 ns short, and the pad's falling edge comes 0.6 ns late at the slow corner.
      - serious
      - The video port registers run on ``video_clk``; no falling-edge registers; port hold is closed with data delay.
-     - ``signoff`` timing in ``func`` on ``vout_data`` (first full run not made yet)
+     - ``signoff`` timing in ``func`` on ``vout_data``: hold -0.064 ns at the fast corner in run R7, met in run R8 after delay cells (worst hold 0.015 ns)
    * - 10
      - A scan chain ending on a falling-edge register launches at 20 ns of the 40 ns shift period and misses the ``scan_out`` budget by about 2.6 ns.
      - serious
      - Removed with finding 9: no falling-edge registers.
-     - ``signoff`` timing in ``shift`` (first full run not made yet)
+     - ``signoff`` timing in ``shift``: setup 0.382 ns at the slow corner and hold met in run R8
    * - 11
      - A 10 pF load exceeds every output pad's Liberty capacitance limit, so the electrical check fails on all 24 outputs.
      - serious
      - Each output pad's outside pin is listed under ``[[timing.macro_pin]]``, since the delay tables reach 15 pF.
-     - ``signoff`` electrical (first full run not made yet)
+     - ``signoff`` electrical in run R8: every output pad passes except ``spi_miso``, whose tri-state pad has tables to 10 pF only and drives 10.25 pF with its bond pad (open)
    * - 12
      - Output buffer macros in the chroma band leave 28 um of 2,490 um for north-south routing, with Metal1 to Metal3 blocked over macros.
      - serious
@@ -79,22 +79,22 @@ Plan review
      - Seven supply-pad abutments on the south edge, and some kit supply pads break rules where they abut another pad.
      - minor
      - An I/O filler on both sides of each supply pad.
-     - ``signoff`` drc (first full run not made yet)
+     - ``signoff`` drc: no pad rule marker in runs R7 and R8 (DRCPADS)
    * - 14
      - Macro inputs need 0.76 to 0.96 ns of hold at the slow corner, so about 800 delay cells are needed, and clocking the macros early would break the skew limit.
      - minor
      - The delay cells are counted in the estimate, and the macros are clocked with the registers.
-     - hold at the fast and slow corners; the placed cell count
+     - hold met at every corner in run R8 (worst 0.015 ns), with 18 delay cells added on the extracted layout; 49,811 placed cells
    * - 15
      - With ``A_BIST_CLK`` on its own branch, the timer times BIST reads from ``A_CLK``, so a skewed branch makes a passing report wrong.
      - minor
      - ``A_BIST_CLK`` is tied to the ``A_CLK`` net at each macro.
-     - ``signoff`` timing in ``bist`` (first full run not made yet)
+     - ``signoff`` timing in ``bist`` in run R8: hold met at every corner, setup only in the comb
    * - 16
      - Own scripts for placed cells, utilization, skew and insertion delay would copy the command's figures, and a skew report can read far from the registers' spread.
      - not adopted
      - The specification defines these figures differently from the command, so own scripts measure them from the timer's arrivals at the sinks and print the command's figures beside them.
-     - skew and insertion script (not built yet)
+     - ``make measure-clock``: 0.434 ns of skew and at most 2.756 ns of insertion at the slow corner in run R8, beside the command's figures
 
 Later cases
 -----------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something, and a record of each beside this table under the run's name. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 250 ps setup uncertainty, before clock tree synthesis (ideal clocks), unless a row says otherwise. Cells are placed instances without fill, tap or decap cells, pads and macros included.
+One row for each run that decided something, and a record of each beside this table under the run's name. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 250 ps setup uncertainty, before clock tree synthesis (ideal clocks), unless a row says otherwise. From R7 on, timing is the sign-off command's, in every mode, with hold at the worst corner. Cells are placed instances without fill, tap or decap cells, pads and macros included.
 
 .. list-table::
    :header-rows: 1
@@ -66,6 +66,36 @@ One row for each run that decided something, and a record of each beside this ta
      - 0
      - router 0, antenna 0; density low
      - 56.1%
+   * - R6
+     - stage 2 magnitudes of ``bd89675``, before its one-hot selects
+     - global route (stopped at the clock tree)
+     - 47,266
+     - -1.476 (global route)
+     - -19.8
+     - not run
+     - 0
+     - not run
+     - 53.6%
+   * - R7
+     - commit ``bd89675``; flow of ``acab22a``
+     - detailed route, ECO on global routes, GDS; full sign-off; extracted, propagated clocks
+     - 49,751
+     - -1.609
+     - -19.3 (setup), -14.5 (recovery)
+     - -0.064 fast
+     - 0
+     - LVS pass; DRC 19 fill and density rules, TV2.b (8)
+     - 56.0%
+   * - R8
+     - commit ``bd89675``; flow of ``6e0f3dc``
+     - R7 and two ECO rounds on the extracted layout, GDS; full sign-off
+     - 49,811
+     - -0.510
+     - -2.641
+     - 0.015 (met)
+     - 0
+     - see R8
+     - 56.0%
 
 Function runs:
 
