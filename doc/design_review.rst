@@ -79,7 +79,7 @@ Plan review
      - Seven supply-pad abutments on the south edge, and some kit supply pads break rules where they abut another pad.
      - minor
      - An I/O filler on both sides of each supply pad.
-     - ``signoff`` drc: no pad rule marker in runs R7 and R8 (DRCPADS)
+     - ``signoff`` drc: no pad rule marker in runs R7 and R8 (the kit's Pad.fR markers between bond pad and I/O cell are noted and not counted); TV2.b breaks at the core ring's north-east corner, beside a supply pad strap
    * - 14
      - Macro inputs need 0.76 to 0.96 ns of hold at the slow corner, so about 800 delay cells are needed, and clocking the macros early would break the skew limit.
      - minor

@@ -94,7 +94,7 @@ One row for each run that decided something, and a record of each beside this ta
      - -2.641
      - 0.015 (met)
      - 0
-     - see R8
+     - TV2.b (8); density passes; LVS pass
      - 56.0%
 
 Function runs:

@@ -60,3 +60,15 @@ R8 starts from the routed database of R7 (``8_final.odb``) and adds the two roun
 The slow round predicted -0.38 ns before legalization and routing, and the routed result is -0.51 ns, on the same comb path. The ``test_mode`` net keeps its slew because every mode holds ``test_mode`` by case analysis and the resizer leaves constant nets alone; it needs buffers inserted by name. The ``u_olb1`` BIST address pins are slow because the delay cells that hold needs sit at the driver, far from the macro. ``spi_miso`` drives the board's 10 pF and its bond pad's 0.25 pF, beyond the 10 pF tables of every tri-state pad of the kit. The ``rtl`` result is unchanged from R7.
 
 ``runs/r8_ir_virus.png`` maps the static drop of the power virus on this first grid, VDD on the left and VSS on the right, red at 6 mV: the drop is largest in the logic between the line-delay block and the output line buffers.
+
+``signoff run --only drc,lvs`` on the GDS of R8 (main and extra rules, density):
+
+.. code-block:: text
+
+   FAIL  lvs          26 of 27 items passed, 1538 s
+           fail pending/*: nothing fails under the pending row vdec_chip:lvs: remove the row
+   OPEN  drc          3 of 4 items passed, 4687 s
+           fail rule/TV2.b: 8 of '5.24. TV2.b : Min. TopVia2 space: 1.06 µm' at (2856.42, 1460.22) in vdec_chip, (2856.42, 1459.24) in vdec_chip ...
+
+The new fill passes every density rule, where R7's GDS, filled by an unfinished version of ``flow/fill.py``, broke 18 fill and density rules. TV2.b is the same 8 markers in both runs. They lie at x = 2,856 um, y = 1,455 to 1,462 um, where the TopVia2 cuts of the north-east VSS pad's strap meet the cuts that pdngen puts at the core ring's corner. The fix belongs in ``flow/pdn.tcl`` and needs a new floorplan.
+
