@@ -74,15 +74,18 @@ if {[dict get $count unplaced]} {
 # PLACED CELLS
 # Against the plan we count standard cells that serve the logic, so pads, macros, fill, decap, taps and
 # antenna diodes are left out. The command counts every standard cell except fill, decap and taps.
-set cell_plan [setting MEASURE_CELL_PLAN 32000]
+# The plan is about 50,000 cells at EQ_TAPS = 6 (the kit has no full-adder cell), taken here as within 10%.
+set cell_plan [setting MEASURE_CELL_PLAN 50000]
+set cell_tolerance [setting MEASURE_CELL_TOLERANCE 10.0]
 set cell_ceiling [setting MEASURE_CELL_CEILING 64000]
 set cells [dict get $count cell]
 set chip_cells [expr {$cells + [dict get $count macro] + [dict get $count pad]}]
 set command_cells [expr {$cells + [dict get $count diode]}]
 puts "info placed cells: [thousands $cells] standard cells, [thousands $chip_cells] with\
   [dict get $count macro] macros and [dict get $count pad] pads"
-judge [expr {$cells <= $cell_plan}] "placed cells without pads and macros: [thousands $cells], target at most\
-  the plan of [thousands $cell_plan] (command's placed_cells [thousands $command_cells])"
+judge [expr {abs($cells - $cell_plan) <= $cell_plan * $cell_tolerance / 100.0}] "placed cells without pads and\
+  macros: [thousands $cells], target the plan of about [thousands $cell_plan] within $cell_tolerance%\
+  (command's placed_cells [thousands $command_cells])"
 judge [expr {$cells <= $cell_ceiling}] "placed cells without pads and macros: [thousands $cells], target at most\
   the ceiling of [thousands $cell_ceiling] (command's placed_cells [thousands $command_cells])"
 

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000                  # ceiling: twice the planned 32,000 placed cells
+cells = 64000                  # ceiling: twice the first plan of 32,000 placed cells; trial synthesis gave about 50,000
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -63,6 +63,11 @@ period_ns = 16.666
 uncertainty_ns = [0.05, 0.25]
 
 # PORTS
+# The shared MISO line is held inside the 10 pF range of the kit's tri-state pad tables, with the pad's own 0.25 pF.
+[[timing.port]]
+name = "spi_miso"
+load_ff = 9500
+
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
@@ -108,3 +113,7 @@ against = "pin"
 [[goal]]
 figure = "bench_lines_per_ms"  # FIGURE lines_per_ms of the sustained 720p60 workload
 min = 44.9
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze: 3,210.00 x 1,810.62 um, core height from 53% utilization
+max = 5812100
