@@ -32,6 +32,14 @@ select -set kit_cells t:sg13g2_* t:RM_IHPSG13_*
 setattr -set keep 1 @kit_cells
 select -clear
 
+# Registers whose outputs the RTL marks keep repeat another register on purpose, to share a fanout.
+# opt_merge would merge them, as their next states are equal functions, so the register cells are kept.
+yosys proc
+select -set kept_regs w:* a:keep %i {%ci1:+[Q]} w:* %d
+select -assert-min 11 @kept_regs
+setattr -set keep 1 @kept_regs
+select -clear
+
 # GENERIC SYNTHESIS
 synth -top vdec_chip -flatten -booth -extra-map +/choices/kogge-stone.v
 yosys rename -wire

@@ -55,7 +55,7 @@ module comb_filter (
   assign step = in_valid & ~clear;
 
   // SETTINGS
-  logic [2:0] format;
+  (* keep *) logic [2:0] format;   // own copy, never merged with other units'
   logic [9:0] threshold;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -122,11 +122,19 @@ module comb_filter (
   logic [11:0] s1_h;
   logic [10:0] s1_line;
   logic [8:0]  s1_word;         // one above the stored word
-  logic [2:0]  s1_slot;
-  logic [5:0]  s1_pick;         // slot, one-hot, 5 and above on bit 5
-  logic [5:0]  s1_back_pick;    // slot of the h - 2 sample, one-hot
-  logic        s1_back_saved;   // h - 2 sample of a delayed line from its slot 5 register
-  logic [2:0]  s1_pair_pick;    // chroma pair, one-hot, 2 and above on bit 2
+  // The selects below repeat the slot on purpose, so that the sample
+  // multiplexers of stage 2 share their fanout among separate registers:
+  // s1_pick drives the h samples of lines n - 1 and n - 2, s1_back_pick the
+  // h - 2 samples, s1_pair_pick the chroma pairs. Their next states are equal
+  // functions where the slot stays below 6, so synthesis would merge them
+  // into one register a bit (50 loads) and the stage 2 registers would then
+  // read other registers than these. keep marks them for the synthesis
+  // script, which keeps every register whose output is so marked.
+  (* keep *) logic [2:0]  s1_slot;
+  (* keep *) logic [5:0]  s1_pick;         // slot, one-hot, 5 and above on bit 5
+  (* keep *) logic [5:0]  s1_back_pick;    // slot of the h - 2 sample, one-hot
+  (* keep *) logic        s1_back_saved;   // h - 2 sample of a delayed line from its slot 5 register
+  (* keep *) logic [2:0]  s1_pair_pick;    // chroma pair, one-hot, 2 and above on bit 2
   logic        s1_in_window;
   logic        s1_stored;
   logic        s1_active;
@@ -411,8 +419,10 @@ module comb_filter (
   logic        s2_ready;
   logic [11:0] s2_h;
   logic [10:0] s2_line;
-  logic [10:0] s2_upper_diff;
-  logic [10:0] s2_lower_diff;
+  logic [10:0] s2_upper_diff;   // magnitude, one less where s2_upper_neg
+  logic [10:0] s2_lower_diff;   // magnitude, one less where s2_lower_neg
+  logic        s2_upper_neg;
+  logic        s2_lower_neg;
   logic [9:0]  s2_y_upper;
   logic [9:0]  s2_y_lower;
   logic [9:0]  s2_y_three;
@@ -432,6 +442,8 @@ module comb_filter (
       s2_line <= '0;
       s2_upper_diff <= '0;
       s2_lower_diff <= '0;
+      s2_upper_neg <= 1'b0;
+      s2_lower_neg <= 1'b0;
       s2_y_upper <= '0;
       s2_y_lower <= '0;
       s2_y_three <= '0;
@@ -449,8 +461,12 @@ module comb_filter (
       s2_ready <= (lines_written == 2'd2);
       s2_h <= s1_h;
       s2_line <= (s1_line == 11'd1) ? frame_lines : s1_line - 11'd1;
-      s2_upper_diff <= upper_delta[11] ? 11'(-upper_delta) : upper_delta[10:0];
-      s2_lower_diff <= lower_delta[11] ? 11'(-lower_delta) : lower_delta[10:0];
+      // Ones' complement of a negative difference: the increment that
+      // completes the magnitude is added in stage 3 (sign-off path of run R8).
+      s2_upper_diff <= upper_delta[11] ? ~upper_delta[10:0] : upper_delta[10:0];
+      s2_lower_diff <= lower_delta[11] ? ~lower_delta[10:0] : lower_delta[10:0];
+      s2_upper_neg <= upper_delta[11];
+      s2_lower_neg <= lower_delta[11];
       s2_y_upper <= luma_of(b, 11'(chroma_upper_full >>> 1));
       s2_y_lower <= luma_of(b, 11'(chroma_lower_full >>> 1));
       s2_y_three <= luma_of(b, 11'(chroma_three_full >>> 2));
@@ -467,16 +483,22 @@ module comb_filter (
   // The output registers follow stage 2 in every cycle, and out_valid marks
   // the cycle after a step, when they hold the sample that left stage 2.
   // Stage 2 holds the magnitudes of the line differences, so this stage only
-  // adds the threshold and compares (the slow-corner path of run R5).
+  // adds the threshold and compares (the slow-corner path of run R5). A
+  // negative difference arrives in ones' complement and gets its increment
+  // here, as the carry into the threshold sum or beside it.
+  logic [11:0] upper_size;
+  logic [11:0] lower_size;
   logic [11:0] upper_margin;
   logic [11:0] lower_margin;
   logic        upper_mode;
   logic        lower_mode;
 
-  assign upper_margin = 12'(s2_upper_diff) + {1'b0, threshold, 1'b0};
-  assign lower_margin = 12'(s2_lower_diff) + {1'b0, threshold, 1'b0};
-  assign upper_mode = adapt_en && (upper_margin < 12'(s2_lower_diff));
-  assign lower_mode = adapt_en && (lower_margin < 12'(s2_upper_diff));
+  assign upper_size = 12'(s2_upper_diff) + 12'(s2_upper_neg);
+  assign lower_size = 12'(s2_lower_diff) + 12'(s2_lower_neg);
+  assign upper_margin = 12'(s2_upper_diff) + {1'b0, threshold, 1'b0} + 12'(s2_upper_neg);
+  assign lower_margin = 12'(s2_lower_diff) + {1'b0, threshold, 1'b0} + 12'(s2_lower_neg);
+  assign upper_mode = adapt_en && (upper_margin < lower_size);
+  assign lower_mode = adapt_en && (lower_margin < upper_size);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

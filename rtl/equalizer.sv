@@ -235,7 +235,7 @@ module equalizer #(
   // Training windows, decided on the tags of u[j-1]
   // The samples at the 50% points of the sync edges (h = 0 and h = W) are
   // left out, as their decision flips between the two levels.
-  logic [2:0]  format;
+  (* keep *) logic [2:0]  format;   // own copy, never merged with other units'
   logic [11:0] window_h;
   logic [11:0] sync_width;
 
@@ -316,7 +316,7 @@ module equalizer #(
   assign apply_update = advance & update_now;
 
   for (genvar k = 0; k < EQ_TAPS; k++) begin : g_tap
-    logic [3:0]         mu;
+    (* keep *) logic [3:0] mu;
     logic               tap_write;
     logic               tap_clk;
     logic signed [19:0] step;
@@ -327,6 +327,8 @@ module equalizer #(
 
     // Each tap keeps its own copy of the step size, so the selects of its
     // shifter are driven from beside the tap rather than across the unit.
+    // The copies have equal next states, so keep stops synthesis from
+    // merging them into one.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         mu <= 4'd8;

@@ -32,7 +32,7 @@ module line_lock (
   // SETTINGS
   // Format and gains are registered here, so no path starts at the register
   // file.
-  logic [2:0]  format_local;
+  (* keep *) logic [2:0]  format_local;   // never merged with other units' copies
   logic [3:0]  kp_local;
   logic [3:0]  ki_local;
   logic [11:0] line_total;

@@ -23,7 +23,7 @@ module output_formatter (
   import vdec_pkg::*;
 
   // SETTINGS
-  logic [2:0]  format;
+  (* keep *) logic [2:0]  format;   // own copy, never merged with other units'
   logic [11:0] luma_gain;
   logic [11:0] chroma_gain;
 

@@ -24,7 +24,7 @@ module sync_slicer (
 
   // FORMAT
   // The format is registered here, so no path starts at the register file.
-  logic [2:0]  format_local;
+  (* keep *) logic [2:0]  format_local;   // never merged with other units' copies
   logic [11:0] line_total;
   logic [10:0] half_line;
   logic [9:0]  quarter_line;

@@ -48,7 +48,7 @@ module video_out (
   assign tick = ~video_phase;
 
   // FORMAT CONSTANTS
-  logic [2:0]  format;
+  (* keep *) logic [2:0]  format;   // own copy, never merged with other units'
   logic [10:0] last_pixel;
   logic [9:0]  last_word;
   logic [18:0] line_period;   // source line time in 1/99 output clocks
