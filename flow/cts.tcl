@@ -57,13 +57,20 @@ proc gated_sinks {gate} {
   return $sinks
 }
 
+# A macro's two clock pins can sit on different leaves, and a buffer takes loads of one net only.
 proc delay_branch {inst load_pins count} {
-  set box [[$inst findITerm [get_property [lindex $load_pins 0] lib_pin_name]] getBBox]
-  set location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]]
-  for {set index 0} {$index < $count} {incr index} {
-    incr ::clock_delays
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $load_pins -location $location \
-      -buffer_name clock_delay_$::clock_delays -net_name clock_delay_net_$::clock_delays
+  set nets {}
+  foreach pin $load_pins {
+    dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  dict for {net pins} $nets {
+    set box [[$inst findITerm [get_property [lindex $pins 0] lib_pin_name]] getBBox]
+    set location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]]
+    for {set index 0} {$index < $count} {incr index} {
+      incr ::clock_delays
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location \
+        -buffer_name clock_delay_$::clock_delays -net_name clock_delay_net_$::clock_delays
+    }
   }
 }
 
@@ -120,6 +127,10 @@ estimate_parasitics -placement
 repair_design
 repair_setup 20
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose
+
+# Hold buffers sit at the driver, ahead of the long wire to an SRAM's BIST inputs, so slew is repaired
+# again behind them.
+repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose

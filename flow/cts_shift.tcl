@@ -14,6 +14,7 @@ source $flow_dir/reports.tcl
 report_corners 5_cts_shift_before
 
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10 -verbose
+repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose

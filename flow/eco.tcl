@@ -53,8 +53,10 @@ foreach inst [$block getInsts] {
 
 # FAST HOLD
 # At the fast corner the resizer stops on the video port (RSZ-0064) and its rebuffering fails on the stored
-# routes (RSZ-0074). A delay cell goes in front of each pin that misses hold, up to three a pin, at the
-# net's driver. The legalizer is run once before, since insert_buffer otherwise crashes in it (SIGFPE).
+# routes (RSZ-0074). A delay cell goes in front of each pin that misses hold, up to three a pin, beside
+# that pin, so that the long wire stays ahead of it and the pin sees the delay cell's own slew (an SRAM's
+# BIST address had 1.1 ns of slew behind delay cells at the driver in run R8). The legalizer is run once
+# before, since insert_buffer otherwise crashes in it (SIGFPE).
 proc fast_hold_delays {} {
   for {set round 0} {$round < 3} {incr round} {
     set pins {}
@@ -74,11 +76,7 @@ proc fast_hold_delays {} {
       break
     }
     foreach pin $pins {
-      foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-          set box [$iterm getBBox]
-        }
-      }
+      set box [[sta::sta_to_db_pin $pin] getBBox]
       set location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]]
       incr ::hold_delays
       insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -location $location \

@@ -3,6 +3,7 @@ set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 read_db $build/$input.odb
 source $platform/setRC.tcl
+source $flow_dir/wire_rc.tcl
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
@@ -80,7 +81,7 @@ proc split_clock_fanout {} {
 
 # HOLD DELAYS
 # The resizer cannot buffer on these parasitics (RSZ-0075), so a delay cell goes in front of each pin with
-# less than 0.05 ns of hold slack, up to three a pin, at the net's driver. Ports take it at their pad.
+# less than 0.05 ns of hold slack, up to three a pin, beside that pin. Ports take it at their pad.
 proc hold_delays {} {
   for {set round 0} {$round < 3} {incr round} {
     set pins {}
@@ -100,11 +101,7 @@ proc hold_delays {} {
       break
     }
     foreach pin $pins {
-      foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-          set box [$iterm getBBox]
-        }
-      }
+      set box [[sta::sta_to_db_pin $pin] getBBox]
       incr ::hold_delays
       insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
         -location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]] \
@@ -117,7 +114,8 @@ set hold_delays 0
 
 # REPAIR
 # The slow round repairs slew, capacitance, clock fanout, setup and recovery, mostly by sizing and pin
-# swaps; the fast round adds hold delays.
+# swaps; the fast round adds hold delays. Each ends with a slew and capacitance repair, since setup
+# sizing loads the drivers ahead of it (a 320 fF pin after the ECO of run R8).
 remove_fillers
 global_route -congestion_iterations 50
 global_route -start_incremental
@@ -129,6 +127,7 @@ if {"slow" in $corners} {
 } else {
   hold_delays
 }
+repair_design
 report_worst_slack -max
 report_tns
 report_worst_slack -min

@@ -17,7 +17,7 @@ export SDC_FILE := $(FLOW_SDC)
 export CORE_PERIOD := 8.333
 
 OPENROAD := openroad -no_init -exit
-FLOW_COMMON := flow/setup.tcl flow/reports.tcl
+FLOW_COMMON := flow/setup.tcl flow/reports.tcl flow/wire_rc.tcl
 
 .PHONY: synth floorplan place groute cts route_global route eco final final-timing gds ci-flow flow-checks check-floorplan \
   test-check-floorplan early FORCE

@@ -38,6 +38,23 @@ proc supply_boxes {net_name layer} {
   return $boxes
 }
 
+proc via_boxes {net_name top_layer} {
+  set boxes {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {[[$via getTopLayer] getName] eq $top_layer} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
 proc overlaps {a b margin} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
@@ -84,10 +101,21 @@ proc strap_pad_to_ring {pad net_name} {
   set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
   odb::dbSBox_create $swire [$tech findLayer $layer] {*}$strap STRIPE
   if {$layer eq "TopMetal1"} {
+    # Where the strap lands on a ring corner, pdngen's own TopVia2 array is there already. Cuts within 3 um of
+    # it would break TopVia2 spacing (TV2.b), so the strap's array stops short of it.
+    set ring_cuts [via_boxes $net_name TopMetal2]
     set via [$tech findVia TopVia2EWNS]
     for {set x [expr {$x0 + 2000}]} {$x <= $x0 + $width - 2000} {incr x 2000} {
       for {set y [expr {[lindex $ring 1] + 2000}]} {$y <= [lindex $ring 3] - 2000} {incr y 2000} {
-        odb::dbSBox_create $swire $via $x $y STRIPE
+        set clear 1
+        foreach cuts $ring_cuts {
+          if {[overlaps [list $x $y $x $y] $cuts 3000]} {
+            set clear 0
+          }
+        }
+        if {$clear} {
+          odb::dbSBox_create $swire $via $x $y STRIPE
+        }
       }
     }
   }

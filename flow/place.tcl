@@ -11,13 +11,18 @@ global_placement -skip_io -density $::env(PLACE_DENSITY) -timing_driven
 scan_stitch 4
 global_connect
 
-# Functional mode holds scan_en by case analysis, which hides its net from repair. It is freed for the
-# rest of the stage, so that repair builds a buffer tree for its loads.
-unset_case_analysis [get_ports scan_en]
+# TEST CONTROL TREES
+# The functional mode holds test_mode and scan_en by case analysis, and the resizer leaves a constant net
+# alone, so the test_mode pad drove all its loads unbuffered (1.9 ns of slew in run R8). Both are freed for
+# the design repair, so that it builds their buffer trees from the placed loads. test_mode is held again
+# before setup repair, which would otherwise chase the scan outputs; scan_en stays free, as shift paths
+# inside one clock need it timed. Sign-off checks their slew in every mode.
+unset_case_analysis [get_ports {test_mode scan_en}]
 
 # REPAIR
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -64,6 +64,7 @@ proc read_constraints {sdc} {
 proc load_stage {name} {
   read_db $::build/$name.odb
   source $::platform/setRC.tcl
+  source $::flow_dir/wire_rc.tcl
   read_constraints $::env(SDC_FILE)
 }
 
@@ -106,6 +107,7 @@ proc remove_buffer_chains {} {
 proc repair_setup {passes} {
   repair_timing -setup -max_passes $passes
   if {[remove_buffer_chains]} {
+    repair_design
     repair_timing -setup -max_passes $passes -skip_buffering
   }
 }

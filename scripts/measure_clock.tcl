@@ -50,8 +50,14 @@ if {[setting MEASURE_CASE ""] ne ""} {
 }
 
 # PARASITICS
+# CORNER in the file name stands for the session's corner, so that each corner reads its own scaled
+# extraction (capacitance 1.12 at slow and 0.88 at fast), as sign-off does.
 if {[setting MEASURE_SPEF ""] ne ""} {
-  read_spef $::env(MEASURE_SPEF)
+  set spef_file [string map [list CORNER $corner] $::env(MEASURE_SPEF)]
+  if {![file exists $spef_file]} {
+    error "measure_clock: missing parasitics $spef_file"
+  }
+  read_spef $spef_file
 } else {
   estimate_parasitics -placement
 }

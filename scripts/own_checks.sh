@@ -5,7 +5,8 @@ cd "$(dirname "$0")/.."
 
 final=build/vdec_chip/6_final.odb
 spef=build/vdec_chip/6_final.spef
-for file in $final $spef; do
+corner_spef=build/vdec_chip/6_final_CORNER.spef
+for file in $final $spef ${corner_spef/CORNER/slow} ${corner_spef/CORNER/fast}; do
   [ -f "$file" ] || { echo "FAIL missing $file, run make final"; exit 1; }
 done
 
@@ -35,7 +36,7 @@ check fourstate-bad make -s fourstate-bad
 # MEASUREMENTS
 check measure-size make -s measure-size MEASURE_DB=$final
 check measure-size-bad make -s measure-size-bad MEASURE_DB=$final
-check measure-clock make -s measure-clock MEASURE_DB=$final MEASURE_SPEF=$spef
+check measure-clock make -s measure-clock MEASURE_DB=$final MEASURE_SPEF=$corner_spef
 check measure-clock-bad make -s measure-clock-bad MEASURE_DB=$final
 check measure-power make -s measure-power MEASURE_DB=$final MEASURE_SPEF=$spef
 check measure-power-bad make -s measure-power-bad MEASURE_DB=$final MEASURE_SPEF=$spef

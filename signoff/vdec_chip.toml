@@ -47,7 +47,7 @@ sdc = ["constraints/vdec_chip_bist.sdc"]
 # BOARD LOADS
 [[timing.macro_pin]]
 name = ["u_pad_vout_clk/pad", "g_vout_data*u_pad/pad", "g_scan_out*u_pad/pad", "u_pad_bist_done/pad", "u_pad_bist_fail/pad", "u_pad_spi_miso/pad"]
-reason = "the 10 pF board load is above the output pads' Liberty capacitance limit (2.1 pF slow) but inside their delay tables (15 pF)"
+reason = "the board load (10 pF, and 9.5 pF on spi_miso) is above the output pads' Liberty capacitance limit (2.1 pF slow) but inside their delay tables (15 pF, and 10 pF for the tri-state pad with its own 0.25 pF)"
 
 # SCAN
 [[inserted]]
