@@ -23,14 +23,15 @@ module comb_filter_tb;
   logic [9:0]  out_u;
   logic [9:0]  out_v;
 
-  logic        men [4];
-  logic        wen [4];
-  logic        ren [4];
-  logic [8:0]  addr [4];
-  logic [63:0] din [4];
-  logic [63:0] dout [4];
-
   always #4.1665 clk = ~clk;
+
+  int errors = 0;
+
+  localparam int MACROS = 4;       // cld0, cld1, chd0, chd1
+  localparam int MACRO_WIDTH = 64;
+  localparam bit MACRO_ENABLE_CHECKS = 1'b1;
+
+  `include "macro_model.svh"
 
   comb_filter dut (
     .clk          (clk),
@@ -46,30 +47,10 @@ module comb_filter_tb;
     .in_uv_valid  (in_uv_valid),
     .in_u         (in_u),
     .in_v         (in_v),
-    .cld0_men     (men[0]),
-    .cld0_wen     (wen[0]),
-    .cld0_ren     (ren[0]),
-    .cld0_addr    (addr[0]),
-    .cld0_din     (din[0]),
-    .cld0_dout    (dout[0]),
-    .cld1_men     (men[1]),
-    .cld1_wen     (wen[1]),
-    .cld1_ren     (ren[1]),
-    .cld1_addr    (addr[1]),
-    .cld1_din     (din[1]),
-    .cld1_dout    (dout[1]),
-    .chd0_men     (men[2]),
-    .chd0_wen     (wen[2]),
-    .chd0_ren     (ren[2]),
-    .chd0_addr    (addr[2]),
-    .chd0_din     (din[2]),
-    .chd0_dout    (dout[2]),
-    .chd1_men     (men[3]),
-    .chd1_wen     (wen[3]),
-    .chd1_ren     (ren[3]),
-    .chd1_addr    (addr[3]),
-    .chd1_din     (din[3]),
-    .chd1_dout    (dout[3]),
+    `MACRO_PORTS(cld0, 0),
+    `MACRO_PORTS(cld1, 1),
+    `MACRO_PORTS(chd0, 2),
+    `MACRO_PORTS(chd1, 3),
     .out_valid    (out_valid),
     .out_y        (out_y),
     .out_h        (out_h),
@@ -78,52 +59,6 @@ module comb_filter_tb;
     .out_u        (out_u),
     .out_v        (out_v)
   );
-
-  int errors = 0;
-
-  // LINE DELAY MODELS
-  // Read data is valid only in the cycle two after the access; every other
-  // cycle shows noise, so a late or early capture fails.
-  logic [63:0] memory [4][512];
-  logic [63:0] macro_out [4];
-  logic        clear_before;
-  int          accesses [4];
-
-  initial begin
-    for (int macro = 0; macro < 4; macro++) begin
-      for (int word = 0; word < 512; word++) begin
-        memory[macro][word] = {$urandom, $urandom};
-      end
-      accesses[macro] = 0;
-    end
-  end
-
-  always @(posedge clk) begin
-    clear_before <= clear;
-    for (int macro = 0; macro < 4; macro++) begin
-      macro_out[macro] <= {$urandom, $urandom};
-      dout[macro] <= macro_out[macro];
-      if (rst_n && men[macro]) begin
-        accesses[macro]++;
-        if (wen[macro] == ren[macro]) begin
-          $display("FAIL macro %0d: access with wen %0b ren %0b at %0t", macro, wen[macro], ren[macro], $time);
-          errors++;
-        end
-        if (clear_before) begin
-          $display("FAIL macro %0d: access after a cycle of clear at %0t", macro, $time);
-          errors++;
-        end
-        if (wen[macro]) begin
-          memory[macro][addr[macro]] <= din[macro];
-        end else begin
-          macro_out[macro] <= memory[macro][addr[macro]];
-        end
-      end else if (rst_n && (wen[macro] || ren[macro])) begin
-        $display("FAIL macro %0d: wen or ren without men at %0t", macro, $time);
-        errors++;
-      end
-    end
-  end
 
   // OUTPUT CHECK
   int received = 0;

@@ -128,7 +128,7 @@ for entry in "${runs[@]}"; do
 
   if [[ " $built " != *" $bench "* ]]; then
     mkdir -p "$build/$bench"
-    if ! verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Irtl \
+    if ! verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Irtl -Itests/unit/common \
         -DFUNCTIONAL --top-module "$bench" --Mdir "$build/$bench" \
         "${rtl[@]}" "tests/unit/$bench.sv" "${kit_models[@]}" \
         > "$build/$bench/build.log" 2>&1; then

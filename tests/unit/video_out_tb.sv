@@ -12,281 +12,36 @@ module video_out_tb;
   logic [31:0] wb_data = '0;
   logic        ls_valid = 1'b0;
   logic [10:0] ls_line = '0;
-  logic        men [2];
-  logic        wen [2];
-  logic        ren [2];
-  logic [8:0]  addr [2];
-  logic [31:0] din [2];
-  logic [31:0] dout [2];
   logic [15:0] lines_out;
   logic [15:0] vout_data;
 
   always #4.1665 clk = ~clk;
 
-  // VIDEO CLOCK
-  // Divided as in clock_reset: video_phase is high in the core cycle that
-  // ends with a rising edge of video_clk.
-  logic video_clk = 1'b0;
-  logic video_phase = 1'b1;
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      video_clk <= 1'b0;
-      video_phase <= 1'b1;
-    end else begin
-      video_clk <= ~video_clk;
-      video_phase <= ~video_phase;
-    end
-  end
-
-  video_out dut (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .clear       (clear),
-    .fmt         (fmt),
-    .adc_lost    (adc_lost),
-    .video_phase (video_phase),
-    .wb_valid    (wb_valid),
-    .wb_addr     (wb_addr),
-    .wb_data     (wb_data),
-    .ls_valid    (ls_valid),
-    .ls_line     (ls_line),
-    .olb0_men    (men[0]),
-    .olb0_wen    (wen[0]),
-    .olb0_ren    (ren[0]),
-    .olb0_addr   (addr[0]),
-    .olb0_din    (din[0]),
-    .olb0_dout   (dout[0]),
-    .olb1_men    (men[1]),
-    .olb1_wen    (wen[1]),
-    .olb1_ren    (ren[1]),
-    .olb1_addr   (addr[1]),
-    .olb1_din    (din[1]),
-    .olb1_dout   (dout[1]),
-    .lines_out   (lines_out),
-    .video_clk   (video_clk),
-    .video_rst_n (rst_n),
-    .vout_data   (vout_data)
-  );
-
   int errors = 0;
 
-  // LINE BUFFER MODELS
-  logic [31:0] memory [2][512];
-  logic [31:0] macro_out [2];
-  logic        clear_before;
+  localparam int MACROS = 2;       // olb0, olb1
+  localparam int MACRO_WIDTH = 32;
+  localparam bit MACRO_ENABLE_CHECKS = 1'b1;
+  localparam int OLB = 0;
 
-  initial begin
-    for (int macro = 0; macro < 2; macro++) begin
-      for (int word = 0; word < 512; word++) begin
-        memory[macro][word] = $urandom;
-      end
-    end
-  end
-
-  always @(posedge clk) begin
-    clear_before <= clear;
-    for (int macro = 0; macro < 2; macro++) begin
-      macro_out[macro] <= $urandom;
-      dout[macro] <= macro_out[macro];
-      if (rst_n && men[macro]) begin
-        if (wen[macro] == ren[macro]) begin
-          $display("FAIL macro %0d: access with wen %0b ren %0b at %0t", macro, wen[macro], ren[macro], $time);
-          errors++;
-        end
-        if (clear_before) begin
-          $display("FAIL macro %0d: access after a cycle of clear at %0t", macro, $time);
-          errors++;
-        end
-        if (wen[macro]) begin
-          memory[macro][addr[macro]] <= din[macro];
-        end else begin
-          macro_out[macro] <= memory[macro][addr[macro]];
-        end
-      end else if (rst_n && (wen[macro] || ren[macro])) begin
-        $display("FAIL macro %0d: wen or ren without men at %0t", macro, $time);
-        errors++;
-      end
-    end
-  end
-
-  // EXPECTED LINES
-  string expected_kind[$];
-  int    expected_line[$];
-  int    expected_v[$];
-  int    expected_interval[$];
-  int    expected_pixels[$][$];
-  int    active_width;
-
-  function automatic logic [7:0] timing_code(input int v, input int h);
-    timing_code = {1'b1, 1'b0, 1'(v), 1'(h), 1'(v ^ h), 1'(h), 1'(v), 1'(v ^ h)};
-  endfunction
-
-  // PORT CHECK
-  // The port is parsed into lines: blanking words, or SAV, the active
-  // words and EAV. A line cut by a clear ends two output clocks after it.
-  // Lines whose source stopped part way are checked for their form only.
-  typedef enum int {IDLE, SAV, ACTIVE, EAV} port_state_t;
-
-  port_state_t state = IDLE;
-  int          position = 0;
-  int          tick = 0;
-  int          line_tick = 0;
-  int          previous_start = 0;
-  int          cut_tick = -1;
-  int          line_v = 0;
-  int          line_errors = 0;
-  int          lines_seen = 0;
-  int          lines_complete = 0;
-
-  task automatic port_error(input string text);
-    if (errors < 20) begin
-      $display("FAIL port at tick %0d: %s (word %04h)", tick, text, vout_data);
-    end
-    errors++;
-  endtask
-
-  task automatic finish_line();
-    if (expected_kind.size() == 0) begin
-      port_error("line beyond the expected ones");
-    end else begin
-      if (expected_kind[0] == "cut") begin
-        port_error($sformatf("line %0d should have been cut", expected_line[0]));
-      end
-      if (expected_kind[0] != "any" && line_v != expected_v[0]) begin
-        port_error($sformatf("line %0d V %0d, expected %0d", expected_line[0], line_v, expected_v[0]));
-      end
-      if (expected_kind[0] == "free" && line_tick - previous_start != expected_interval[0]) begin
-        port_error($sformatf("free-running line %0d after %0d clocks, expected %0d", expected_line[0],
-                             line_tick - previous_start, expected_interval[0]));
-      end
-      if (expected_kind[0] != "any" && line_errors != 0) begin
-        port_error($sformatf("line %0d with %0d wrong pixels", expected_line[0], line_errors));
-      end
-      void'(expected_kind.pop_front());
-      void'(expected_line.pop_front());
-      void'(expected_v.pop_front());
-      void'(expected_interval.pop_front());
-      void'(expected_pixels.pop_front());
-    end
-    lines_complete++;
-  endtask
-
-  always @(negedge video_clk) begin
-    if (rst_n) begin
-      tick++;
-      if (cut_tick >= 0 && tick >= cut_tick) begin
-        cut_tick = -1;
-        if (state != IDLE) begin
-          if (expected_kind.size() == 0 || expected_kind[0] != "cut") begin
-            port_error("line cut without a clear");
-          end else begin
-            void'(expected_kind.pop_front());
-            void'(expected_line.pop_front());
-            void'(expected_v.pop_front());
-            void'(expected_interval.pop_front());
-            void'(expected_pixels.pop_front());
-          end
-          state = IDLE;
-        end
-      end
-      case (state)
-        IDLE: begin
-          if (vout_data == 16'hFFFF) begin
-            state = SAV;
-            position = 1;
-            previous_start = line_tick;
-            line_tick = tick;
-            line_errors = 0;
-            lines_seen++;
-          end else if (vout_data != 16'h1080) begin
-            port_error("blanking expected");
-          end
-        end
-        SAV: begin
-          if (position < 3) begin
-            if (vout_data != 16'h0000) port_error("SAV zero expected");
-          end else begin
-            line_v = int'(vout_data[13]);
-            if (vout_data != {2{timing_code(line_v, 0)}}) port_error("SAV code expected");
-            state = ACTIVE;
-            position = -1;
-          end
-          position++;
-        end
-        ACTIVE: begin
-          if (expected_kind.size() != 0) begin
-            if (expected_pixels[0].size() == 0) begin
-              if (vout_data != 16'h1080) line_errors++;
-            end else if (int'(vout_data) != expected_pixels[0][position]) begin
-              if (line_errors < 3) begin
-                $display("  line %0d pixel %0d: %04h, expected %04h", expected_line[0], position, vout_data,
-                         expected_pixels[0][position]);
-              end
-              line_errors++;
-            end
-          end
-          position++;
-          if (position == active_width) begin
-            state = EAV;
-            position = 0;
-          end
-        end
-        default: begin
-          if (position == 0) begin
-            if (vout_data != 16'hFFFF) port_error("EAV expected");
-          end else if (position < 3) begin
-            if (vout_data != 16'h0000) port_error("EAV zero expected");
-          end else begin
-            if (vout_data != {2{timing_code(line_v, 1)}}) port_error("EAV code expected");
-            state = IDLE;
-            finish_line();
-          end
-          position++;
-        end
-      endcase
-    end
-  end
+  `include "macro_model.svh"
+  `include "video_port_check.svh"
+  `include "video_out_hookup.svh"
 
   // VECTOR RUN
   task automatic run_vectors(input string prefix);
-    int    fd;
-    int    code;
-    int    count;
-    int    format_code;
-    string kind;
-    int    number;
-    int    v;
-    int    interval;
-    int    pixel_count;
-    int    pixel;
-    int    pixels[$];
-    int    time_now;
-    int    time_next;
-    int    first;
+    int     fd;
+    int     code;
+    int     count;
+    int     format_code;
+    string  kind;
+    int     time_now;
+    int     time_next;
+    int     first;
     longint second;
-    int    clear_left;
+    int     clear_left;
 
-    fd = $fopen({prefix, ".exp"}, "r");
-    if (fd == 0) begin
-      $display("FAIL cannot open %s.exp", prefix);
-      $finish;
-    end
-    code = $fscanf(fd, "%d", count);
-    for (int i = 0; i < count; i++) begin
-      code = $fscanf(fd, "%s %d %d %d %d", kind, number, v, interval, pixel_count);
-      pixels = {};
-      for (int p = 0; p < pixel_count; p++) begin
-        code = $fscanf(fd, "%d", pixel);
-        pixels.push_back(pixel);
-      end
-      expected_kind.push_back(kind);
-      expected_line.push_back(number);
-      expected_v.push_back(v);
-      expected_interval.push_back(interval);
-      expected_pixels.push_back(pixels);
-    end
-    $fclose(fd);
+    load_expected_lines(prefix);
 
     fd = $fopen({prefix, ".in"}, "r");
     code = $fscanf(fd, "%d %d", format_code, count);
@@ -349,9 +104,7 @@ module video_out_tb;
       $finish;
     end
     run_vectors(prefix);
-    if (state != IDLE) begin
-      port_error("line still open at the end");
-    end
+    check_port_closed();
     if (int'(lines_out) != lines_complete) begin
       $display("FAIL lines_out %0d, %0d lines complete", lines_out, lines_complete);
       errors++;
