@@ -27,6 +27,7 @@ include flow/flow.mk
 include scripts/fourstate.mk
 include scripts/netlist_sims.mk
 include scripts/measure.mk
+include scripts/handoff.mk
 
 # CONTINUOUS INTEGRATION
 ci:
