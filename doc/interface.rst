@@ -6,7 +6,7 @@ The decoder is seen from the board through its pads: a source-synchronous ADC po
 Ports
 -----
 
-Every output drives a 10 pF board load and every input is driven by a board buffer. Times are at the pads.
+Every output drives a 10 pF board load, except ``spi_miso``, which drives at most 9.5 pF. Every tri-state and bidirectional pad of the kit is characterized only up to 10 pF on its pad pin, and the pad itself adds 0.25 pF. Every input is driven by a board buffer. Times are at the pads.
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +99,7 @@ Port timing
    * - ``spi_cs_n``, ``spi_mosi``
      - change 0.0 to 16.0 ns after the rising edge of ``spi_sclk`` at the pin, sampled at the next rising edge (40 ns period)
    * - ``spi_miso``
-     - changes at most 16 ns after the rising edge of ``spi_sclk``
+     - changes at most 16 ns after the rising edge of ``spi_sclk``, 9.5 pF load
    * - ``scan_in``, ``scan_en``, ``scan_out``
      - 16 ns each way of the 40 ns shift clock
 

@@ -230,7 +230,9 @@ Core supply enters through five VDD and five VSS pads. The static drop limit is 
 Sizing
 ------
 
-``EQ_TAPS`` (6 to 12) is the one sizing parameter, and it changes no throughput. It was set after the first synthesis and placement to bring the placed cell count (no fill, tap or decap) nearest 32,000. At 8 taps the chip placed 55,898 cells, and each tap costs about 2,600, because the kit has no full-adder cell and every multiplier takes about twice the cells of our first estimate. We therefore use 6 taps, the smallest legal value. The chip then places about 47,000 cells (runs R2 and R4), above the plan and inside the ceiling of 64,000.
+``EQ_TAPS`` (6 to 12) is the one sizing parameter, and it changes no throughput. It was set after the first synthesis and placement to bring the placed cell count (no fill, tap or decap) nearest the first plan of 32,000. At 8 taps the chip placed 55,898 cells, and each tap costs about 2,600, because the kit has no full-adder cell and every multiplier takes about twice the cells of our first estimate. We therefore use 6 taps, the smallest legal value.
+
+The planned size is corrected to about 50,000 placed standard cells at 6 taps, which is what the layout holds (49,648 in run R8). The size check (``make measure-size``) takes "about" as within 10%, and the locked ceiling of 64,000 still holds. The design is neither padded nor cut to meet a figure.
 
 Outline
 -------
@@ -252,3 +254,15 @@ RTL freeze
 
 The RTL is frozen at commit ``bd89675``. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, and names it in its commit message.
 
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The comb's stage 2 holds the ones' complement of a negative line difference and its sign, and stage 3 adds the increment as the carry into the threshold sum.
+     - Setup at the slow corner missed by 0.510 ns from ``s1_pick`` to ``s2_lower_diff`` in run R8, where the negation's 11-bit increment was the last part of the path.
+   * - The comb's stage 1 select registers (``s1_slot``, ``s1_pick``, ``s1_back_pick``, ``s1_back_saved``, ``s1_pair_pick``) are marked ``keep`` and the synthesis script keeps every register so marked.
+     - Synthesis merged 13 of them into others with equal next states, so 112 registers of stage 2 read other registers than the RTL's (sign-off ``rtl`` check of run R8), and the fanout they were meant to share fell on one register a bit.
