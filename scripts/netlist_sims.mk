@@ -1,21 +1,24 @@
-.PHONY: scan-shift scan-shift-bad bist-netlist netlist-always
+.PHONY: scan-shift scan-shift-bad bist-netlist bist-netlist-bad netsims-final netlist-always
 
 NETSIM_BUILD := build/netsim
 NETLIST_DB ?= build/vdec_chip/4_groute.odb
 
 # NETLIST is also read by the four-state check, which runs on the RTL while it is empty, so the default is
 # kept in a name of its own.
-NETSIM_NETLIST = $(or $(NETLIST),$(NETSIM_BUILD)/4_groute.v)
+NETSIM_NETLIST = $(or $(NETLIST),$(NETSIM_BUILD)/netlist_db.v)
 
-# NETLIST FROM THE GLOBALLY ROUTED DATABASE
+# NETLIST FROM A DATABASE
 # The database is checked here rather than named as a prerequisite, so that these targets never start the
-# flow. The netlist is rewritten whenever the database is newer.
-$(NETSIM_BUILD)/4_groute.v: netlist-always
+# flow. The netlist is rewritten whenever the database is newer or another database is named.
+$(NETSIM_BUILD)/netlist_db.v: netlist-always
 	@test -f $(NETLIST_DB) || { echo "missing $(NETLIST_DB), run make groute"; exit 1; }
 	@mkdir -p $(NETSIM_BUILD)
-	@if [ ! -f $@ ] || [ $(NETLIST_DB) -nt $@ ]; then \
-	  NETLIST_DB=$(NETLIST_DB) NETLIST_OUT=$@ openroad -no_init -exit -threads 4 scripts/write_netlist.tcl \
+	@if [ ! -f $@ ] || [ $(NETLIST_DB) -nt $@ ] \
+	  || [ "$$(cat $@.source 2> /dev/null)" != $(abspath $(NETLIST_DB)) ]; then \
+	  rm -f $@.source; \
+	  NETLIST_DB=$(NETLIST_DB) NETLIST_OUT=$@ openroad -no_init -exit -threads 2 scripts/write_netlist.tcl \
 	    > $(NETSIM_BUILD)/write_netlist.log 2>&1 || { cat $(NETSIM_BUILD)/write_netlist.log; rm -f $@; exit 1; }; \
+	  echo $(abspath $(NETLIST_DB)) > $@.source; \
 	fi
 
 # SCAN SHIFT
@@ -42,3 +45,38 @@ scan-shift-bad: $(NETSIM_NETLIST)
 # MEMORY BIST
 bist-netlist: $(NETSIM_NETLIST)
 	bash scripts/bist_netlist.sh --netlist $(NETSIM_NETLIST) --build $(NETSIM_BUILD)/bist
+
+# Case chd1 runs without its stuck cell, and the cld and olb groups expect each other's flags. Exactly
+# those rules have to fail.
+BIST_BAD := $(NETSIM_BUILD)/bist_bad
+BIST_BAD_FAILS := chd1_pad_pads chd1_pad_registers chd1_spi_pads chd1_spi_registers \
+  cld0_pad_registers cld0_spi_registers cld1_pad_registers cld1_spi_registers \
+  olb0_pad_registers olb0_spi_registers olb1_pad_registers olb1_spi_registers
+
+bist-netlist-bad: $(NETSIM_NETLIST)
+	@mkdir -p $(BIST_BAD)
+	bash scripts/bist_netlist.sh --netlist $(NETSIM_NETLIST) --build $(BIST_BAD) --drop-fault chd1 \
+	  --swap-groups cld,olb > $(BIST_BAD)/result.log; \
+	status=$$?; \
+	cat $(BIST_BAD)/result.log; \
+	failed=$$(sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(BIST_BAD)/result.log | LC_ALL=C sort | xargs); \
+	test $$status -ne 0 && \
+	test "$$failed" = "$(sort $(BIST_BAD_FAILS))" && \
+	grep -q '^bist_netlist: 36 passed, 12 failed$$' $(BIST_BAD)/result.log
+	@echo "bist-netlist-bad: the missing fault and the swapped flags are reported"
+
+# FINAL NETLIST
+# The netlist that the flow writes with the final database is read as it is. The flow leaves out the fill,
+# Filler, bond pad and corner cells, and the antenna diodes and supply pads that remain have models.
+# NETLIST, when given, takes its place. Every simulation runs even after one has failed.
+NETSIM_FINAL ?= build/vdec_chip/6_final.v
+FINAL_NETLIST = $(or $(NETLIST),$(NETSIM_FINAL))
+FINAL_DB = $(FINAL_NETLIST:.v=.odb)
+
+netsims-final:
+	@test -f $(FINAL_NETLIST) || { echo "FAIL missing $(FINAL_NETLIST), run make final"; exit 1; }
+	@if [ -f $(FINAL_DB) ] && [ $(FINAL_DB) -nt $(FINAL_NETLIST) ]; then \
+	  echo "FAIL $(FINAL_NETLIST) is older than $(FINAL_DB)"; exit 1; \
+	fi
+	$(MAKE) --no-print-directory -j1 -k NETLIST=$(FINAL_NETLIST) NETSIM_BUILD=$(NETSIM_BUILD)/final \
+	  scan-shift scan-shift-bad bist-netlist bist-netlist-bad

@@ -52,6 +52,23 @@ write_cell_models() {
     || report "no cell models from $liberty, see $build/cells.log"
 }
 
+# Every master of a netlist needs a module. A missing one (a pad outside tests/netsim/kit_cells.v, or the
+# clock gate sg13g2_lgcp_1, which yosys skips) is named here rather than in the compiler's first error.
+require_models() {
+  local netlist=$1
+  shift
+  local masters
+  local missing
+  masters=$(grep -oE '^ *[A-Za-z_][A-Za-z0-9_$]* +(#|\\\S+ +\(|[A-Za-z_][A-Za-z0-9_$]* *\()' "$netlist" \
+    | awk '{print $1}' | grep -vxE 'module|input|output|inout|wire|assign' | sort -u)
+  [ -n "$masters" ] || report "no cell instances found in $netlist"
+  missing=$(comm -23 <(echo "$masters") \
+    <(grep -ohE '^ *module +[A-Za-z_][A-Za-z0-9_$]*' "$@" | awk '{print $2}' | sort -u))
+  if [ -n "$missing" ]; then
+    report "no model for $(echo $missing | sed 's/ /, /g') in $netlist"
+  fi
+}
+
 # VERILATOR
 # Optimization is off for the C++ compiler, which halves the build of the flat netlist, while a
 # simulated run stays below a few seconds.
@@ -60,8 +77,9 @@ verilate() {
   local object=$2
   shift 2
   rm -rf "$object"
-  timeout "${NETSIM_BUILD_TIMEOUT:-900}" verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-    --timescale 1ns/1ps -DFUNCTIONAL --top-module "$top" -Mdir "$object" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
+  timeout "${NETSIM_BUILD_TIMEOUT:-900}" verilator --binary --timing -j "${NETSIM_JOBS:-2}" \
+    -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL --top-module "$top" -Mdir "$object" \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
     "$@" > "$object.log" 2>&1 \
     || report "build failed, see $object.log"
 }

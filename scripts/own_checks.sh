@@ -27,9 +27,7 @@ check() {
 }
 
 # NETLIST SIMULATIONS
-check scan-shift make -s scan-shift NETLIST_DB=$final
-check scan-shift-bad make -s scan-shift-bad NETLIST_DB=$final
-check bist-netlist make -s bist-netlist NETLIST_DB=$final
+check netsims-final make -s netsims-final
 check fourstate make -s fourstate
 check fourstate-bad make -s fourstate-bad
 

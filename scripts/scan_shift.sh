@@ -47,9 +47,11 @@ require_files "$netlist" "$bench" tests/scan/scan_chains.py "$liberty" "${models
 timeout 120 python3 tests/scan/scan_chains.py "$netlist" --plusargs "$build/chains.args" \
   --list "$build/chains.list" > "$build/trace.result" 2>&1
 [ -s "$build/chains.args" ] || report "chain tracing stopped, see $build/trace.result"
+grep -vE '^(PASS|FAIL) ' "$build/trace.result"
 
 # BUILD
 write_cell_models
+require_models "$netlist" "$bench" "$build/stdcells.v" "${models[@]}"
 verilate scan_shift_tb "$build/obj" "$bench" "$netlist" "$build/stdcells.v" "${models[@]}"
 
 # RUN

@@ -79,9 +79,11 @@ class Netlist:
         return sinks
 
     def trace(self, chain):
-        """Walk one chain from its scan_in pad, returning (flops, latches, inverted, error)."""
+        """Walk one chain from its scan_in pad, returning (flops, latches, inverted, error).
+
+        latches maps each lockup latch to the number of flops ahead of it."""
         flops = []
-        latches = []
+        latches = {}
         inverted = 0
         current = f"g_scan_in[{chain}].u_pad"
         if current not in self.instances:
@@ -103,7 +105,7 @@ class Netlist:
             if SCAN_FLOP.fullmatch(master):
                 flops.append(current)
             else:
-                latches.append(current)
+                latches[current] = len(flops)
 
 
 def main():
@@ -124,7 +126,13 @@ def main():
     for chain in range(CHAINS):
         flops, latches, inverted, error = netlist.trace(chain)
         chained.update(flops)
-        members += [f"{chain} {name}" for name in flops + latches]
+        order = list(flops)
+        for latch, position in reversed(list(latches.items())):
+            order.insert(position, latch)
+        members += [f"{chain} {name}" for name in order]
+        for number, (latch, position) in enumerate(latches.items(), 1):
+            after = flops[position - 1] if position > 0 else f"g_scan_in[{chain}].u_pad"
+            print(f"chain {chain} lockup latch {number}: {latch} after flop {position} ({after})")
         if error:
             print(f"FAIL trace_chain{chain}: broken at {error}")
             failed += 1
