@@ -1,4 +1,4 @@
-.PHONY: measure-clock measure-clock-bad measure-size measure-size-bad measure-power measure-power-bad
+.PHONY: measure-clock measure-clock-bad measure-size measure-size-bad measure-power measure-power-bad virus-activity
 
 MEASURE_BUILD := build/measure
 MEASURE_DB ?= build/vdec_chip/5_cts.odb
@@ -53,10 +53,15 @@ measure-size-bad:
 	@echo "measure-size-bad: the added cells are reported"
 
 # SUSTAINED WORKLOAD AGAINST THE POWER VIRUS
-# The final database is read unless a database is named on the command line or in the environment.
+# The final database, netlist and typical parasitics are read unless others are named on the command line
+# or in the environment. Both runs are simulated on the netlist, and every pin takes its activity from there.
 POWER_DB := $(if $(filter command line environment,$(origin MEASURE_DB)),$(MEASURE_DB),build/vdec_chip/6_final.odb)
-MEASURE_POWER := MEASURE_DB=$(POWER_DB) MEASURE_SPEF=$(MEASURE_SPEF) FLOW_DIR=$(CURDIR)/flow \
-  BUILD_DIR=$(CURDIR)/build/vdec_chip THREADS=4 bash scripts/measure_power.sh
+POWER_NETLIST ?= build/vdec_chip/6_final.v
+POWER_SPEF := $(or $(MEASURE_SPEF),build/vdec_chip/6_final_typ.spef)
+POWER_WORK := build/power/work
+MEASURE_POWER := MEASURE_DB=$(POWER_DB) MEASURE_SPEF=$(POWER_SPEF) FLOW_DIR=$(CURDIR)/flow \
+  BUILD_DIR=$(CURDIR)/build/vdec_chip THREADS=2 bash scripts/measure_power.sh --netlist $(POWER_NETLIST) \
+  --activity $(POWER_WORK)
 
 measure-power:
 	@mkdir -p $(MEASURE_BUILD)
@@ -74,3 +79,15 @@ measure-power-bad:
 	test $$status -ne 0 && grep -q '^FAIL standard-cell power of the sustained workload' $(MEASURE_BUILD)/power_swapped.log \
 	  && grep -q '^measure_power workload_mw' $(MEASURE_BUILD)/power_swapped.log
 	@echo "measure-power-bad: the swapped activities are reported"
+
+# VIRUS ACTIVITY
+# The virus run's pin activity of the final netlist, for the hand-off. read_saif takes it with -scope vdec_tb/dut.
+virus-activity:
+	@mkdir -p build/power
+	@rm -f build/power/vdec_chip_virus.saif
+	@bash scripts/power_activity.sh --netlist $(POWER_NETLIST) --build $(POWER_WORK) virus \
+	  > build/power/activity.log 2>&1; \
+	status=$$?; \
+	grep -E '^(info |power_activity:)' build/power/activity.log; \
+	test $$status -eq 0 && cp $(POWER_WORK)/virus.saif build/power/vdec_chip_virus.saif
+	@echo "virus-activity: build/power/vdec_chip_virus.saif"
