@@ -123,10 +123,11 @@ check_placement -verbose
 # TIMING REPAIR
 # Hold is repaired with a margin at both corners, since the SRAM inputs need more hold than a flop's
 # clock-to-output gives.
+source $flow_dir/hold.tcl
 estimate_parasitics -placement
 repair_design
 repair_setup 20
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose
+endpoint_hold_delays hold_func 0.05 4
 
 # Hold buffers sit at the driver, ahead of the long wire to an SRAM's BIST inputs, so slew is repaired
 # again behind them.

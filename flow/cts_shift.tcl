@@ -13,7 +13,8 @@ estimate_parasitics -placement
 source $flow_dir/reports.tcl
 report_corners 5_cts_shift_before
 
-repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10 -verbose
+source $flow_dir/hold.tcl
+endpoint_hold_delays hold_shift 0.1 4
 repair_design
 detailed_placement
 optimize_mirroring

@@ -93,7 +93,6 @@ set hold_delays 0
 # the divided video clock. Setup is repaired in the slow round and hold in both.
 global_route -start_incremental
 if {$mode eq "shift"} {
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -verbose
   detailed_placement
   fast_hold_delays
 } elseif {"slow" in $corners} {

@@ -44,10 +44,10 @@ $(FLOW_BUILD)/groute.stamp: FORCE
 	$(call stamp,,$(FLOW_BUILD)/3_place.odb $(SDC_FILES) $(FLOW_COMMON) flow/groute.tcl)
 
 $(FLOW_BUILD)/cts.stamp: FORCE
-	$(call stamp,,$(FLOW_BUILD)/4_groute.odb $(SDC_FILES) $(FLOW_COMMON) flow/cts.tcl)
+	$(call stamp,,$(FLOW_BUILD)/4_groute.odb $(SDC_FILES) $(FLOW_COMMON) flow/cts.tcl flow/hold.tcl)
 
 $(FLOW_BUILD)/cts_shift.stamp: FORCE
-	$(call stamp,,$(FLOW_BUILD)/5_cts_func.odb $(SDC_FILES) $(FLOW_COMMON) flow/cts_shift.tcl)
+	$(call stamp,,$(FLOW_BUILD)/5_cts_func.odb $(SDC_FILES) $(FLOW_COMMON) flow/cts_shift.tcl flow/hold.tcl)
 
 $(FLOW_BUILD)/route_global.stamp: FORCE
 	$(call stamp,,$(FLOW_BUILD)/5_cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/route_global.tcl)
@@ -88,8 +88,10 @@ $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_cts_func.odb $(FLOW_BUILD)/cts_shift.st
 	CORNERS="slow fast" SDC_FILE=constraints/vdec_chip_shift.sdc $(OPENROAD) flow/cts_shift.tcl 2>&1 | \
 	  tee $(FLOW_BUILD)/5_cts_shift.log; test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
 
+# Slew and capacitance bind at the slow corner, and with each corner's own layer RC an incremental repair
+# on global routes takes three times as long with all three loaded (25 minutes in run R9).
 $(FLOW_BUILD)/6_groute.odb: $(FLOW_BUILD)/5_cts.odb $(FLOW_BUILD)/route_global.stamp
-	$(OPENROAD) flow/route_global.tcl 2>&1 | tee $(FLOW_BUILD)/6_groute.log; test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
+	CORNERS=slow $(OPENROAD) flow/route_global.tcl 2>&1 | tee $(FLOW_BUILD)/6_groute.log; test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
 
 $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/6_groute.odb $(FLOW_BUILD)/route.stamp
 	$(OPENROAD) flow/route_detail.tcl 2>&1 | tee $(FLOW_BUILD)/7_route.log; test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
