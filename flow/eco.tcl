@@ -96,8 +96,15 @@ if {$mode eq "shift"} {
   detailed_placement
   fast_hold_delays
 } elseif {"slow" in $corners} {
+  # Setup is repaired to 0.1 ns, since the rounds on the extracted layout can only size. At global route in
+  # run R9 the comb's mode select ran 134 fF from a single o21ai_1, and clock skew took 0.4 to 0.5 ns from
+  # the comb and equalizer paths.
   repair_design
-  repair_setup 10
+  repair_timing -setup -setup_margin 0.1 -max_passes 30
+  if {[remove_buffer_chains]} {
+    repair_design
+    repair_timing -setup -setup_margin 0.1 -max_passes 30 -skip_buffering
+  }
   repair_design
   repair_timing -hold -hold_margin 0.05 -verbose
 } else {
