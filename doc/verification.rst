@@ -99,8 +99,8 @@ All runs are 720p60 unless noted. Times are simulated time and CPU time on the R
      - 8 lines equal to the model word for word; ``STATUS``, ``HERROR``, ``HSTEP``, ``CFREQ``, ``BURST_AMP``, ``CHROMA_GAIN``, ``SLICE``, ``TIP``, ``BLANK`` and the six taps equal to the model state after the windows of lines 1123 and 5 (read from 400 ADC samples after the sync edge, and done 1 us before the next one); ``VLINE`` in lines 1124, 1125, 1 and 2; one output line for every source line
      - 0.74 ms, 0.94 s
    * - ``+test=virus``
-     - power virus: alternate black and white pixels, saturated chroma changing every pair, inverted every line, through a cable, ``LOOP = 000F`` with trained taps written, active lines only
-     - one output line per source line, line lock, every tap below ``EQ_TAPS`` moved from its written value and the taps above read 0, under 50,000 core cycles (46,976)
+     - power virus: alternate black and white pixels, saturated chroma changing every pair, inverted every line, through a cable, ``LOOP = 000F`` with trained taps written, active lines only; the source starts right after the register writes, and the status and taps are read back while the video still runs
+     - one output line per source line, line lock, every tap below ``EQ_TAPS`` moved from its written value and the taps above read 0, under 50,000 core cycles (49,141); prints ``FIGURE full_activity_ns`` at the first picture word (84,678 ns), from which sign-off takes power and IR
      - 0.39 ms, 0.52 s
    * - ``+test=resets``
      - ``spi_cs_n``, ``ctrl.dp_reset`` and ``ctrl.adc_reset`` alone in mid-traffic

@@ -31,6 +31,13 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# POWER WINDOW
+# The virus starts locked from states written over SPI, and the comb sends black until it holds two lines,
+# so about a fifth of the run is below full activity. Power and IR are taken from the first picture word at
+# the port (FIGURE full_activity_ns) to the end, at full activity.
+[power]
+from_ns = "full_activity_ns"
+
 # MODES
 [[mode]]
 name = "func"

@@ -21,6 +21,7 @@
   longint      last_sav_word = -1;
   int          line_source = -1;     // source line whose start sent the line
   realtime     sav_time = 0.0;
+  realtime     picture_time = -1.0;  // first active word other than black
 
   int          map_line = -1;
   int          delivered [TABLE_LINES];
@@ -119,6 +120,9 @@
       PORT_PIXELS: begin
         line_words[pixel_count] = word;
         pixel_count++;
+        if (!line_v && word != BLANK_WORD && picture_time < 0.0) begin
+          picture_time = now_ns();
+        end
         if (line_v) begin
           check(word == BLANK_WORD, $sformatf("word %04h in a vertical blanking line", word));
         end else if (!reserved_seen && (word[15:8] == 8'h00 || word[15:8] == 8'hFF || word[7:0] == 8'h00 || word[7:0] == 8'hFF)) begin

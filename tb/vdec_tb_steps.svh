@@ -63,6 +63,20 @@
     end
   endtask
 
+  // Value that the register list of a start writes to an address, or the fallback if it leaves the address out
+  function automatic logic [15:0] list_value(input int start, input logic [6:0] address, input logic [15:0] fallback);
+    int first;
+    logic [15:0] value;
+    first = int'(case_info[24 + 4 * start]);
+    value = fallback;
+    for (int index = first; index < first + int'(case_info[25 + 4 * start]); index++) begin
+      if (register_table[index][22:16] == address) begin
+        value = register_table[index][15:0];
+      end
+    end
+    return value;
+  endfunction
+
   // The first sample read after a release, found from the sync tip level measured on a ramp
   task automatic measure_depth(output int depth);
     logic [15:0] level;

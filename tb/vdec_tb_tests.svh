@@ -421,40 +421,52 @@
   endtask
 
   // POWER VIRUS
+  // The case starts as soon as its register list is written, and the registers are read
+  // back while the video still plays, so that the run stays at full activity after the fill.
   task automatic test_virus();
     int first;
     int last;
     logic [15:0] value;
+    logic [15:0] written;
     int moved;
     int present;
 
     deadline = 1.0e6;
     setup_case("virus");
     first = start_line(0) + 1;
-    last = line_count - 3;
-    wait_line_end(line_count - 1);
-    check_delivered(first, last);
+    last = event_line(0) - 2;
 
+    wait_line(event_line(0) - 1);
     spi_read(STATUS, value);
     check(value[0], $sformatf("STATUS reads %04h, not line locked", value));
-    adc_constant = 1'b1;
 
     // taps at or above EQ_TAPS read 0, every tap below it has moved from its written value
     present = 12;
     moved = 0;
     for (int tap = 0; tap < 12; tap++) begin
       spi_read(EQ_TAP0 + 7'(tap), value);
+      written = list_value(0, EQ_TAP0 + 7'(tap), tap == 1 ? 16'h4000 : 16'h0000);
       if (value == 16'h0000 && present == 12) begin
         present = tap;
       end
-      if (tap < present && value != 16'(register_table[int'(case_info[24] + case_info[25]) - 12 + tap])) begin
+      if (tap < present && value != written) begin
         moved++;
       end
       check(tap < present || value == 16'h0000, $sformatf("EQ_TAP%0d reads %04h above a tap that reads 0", tap, value));
     end
     check(present >= 6 && moved == present, $sformatf("%0d of %0d equalizer taps adapted", moved, present));
+
+    wait_line_end(event_line(0));
+    check_delivered(first, last);
     $display("%0d of %0d taps adapted, run of %0d core cycles", moved, present, cycle);
     check(cycle < 50000, $sformatf("power virus took %0d core cycles", cycle));
+
+    // Every unit is busy from the first picture word on, once the comb holds two lines
+    if (picture_time > 0.0) begin
+      $display("FIGURE full_activity_ns %0.1f", picture_time);
+    end else begin
+      fail("no picture word left the port");
+    end
   endtask
 
   // RESETS ALONE IN MID-TRAFFIC

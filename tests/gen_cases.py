@@ -73,6 +73,8 @@ class Case(NamedTuple):
     probes: tuple = ()       # line offsets at which the loop states are read back
     first_edge_h: int = None  # unlocked first start, moved so that its first edge has this h
     long_line: tuple = ()    # (line offset, ADC samples of blanking added before its sync edge)
+    written_taps: int = 12   # taps in the register list
+    prompt_start: bool = False  # source timed so that the first start follows the register list at once
 
 
 # PICTURES
@@ -115,7 +117,7 @@ def register_list(case, cphase, taps):
               ("HSTEP_LO", NOMINAL_HSTEP & 0xFFFF), ("HSTEP_HI", NOMINAL_HSTEP >> 16),
               ("CFREQ_LO", f.cfreq & 0xFFFF), ("CFREQ_HI", f.cfreq >> 16),
               ("CPHASE", cphase), ("CHROMA_GAIN", 0x0400), ("LOOP", case.loop)]
-    writes += [(f"EQ_TAP{index}", tap & 0xFFFF) for index, tap in enumerate(taps)]
+    writes += [(f"EQ_TAP{index}", tap & 0xFFFF) for index, tap in enumerate(taps[:case.written_taps])]
     return writes
 
 
@@ -238,6 +240,13 @@ def write_case(case):
     edge_ns = first_index * f.line_ns
     start_zero = math.floor(edge_ns / SAMPLE_NS) - LOCK_LEAD
     offset_ns = edge_ns - (start_zero + LOCK_LEAD) * SAMPLE_NS
+
+    # A prompt start shifts the source against the ADC samples instead, so that the first start
+    # follows the register list at once rather than up to a line later.
+    if case.prompt_start:
+        first_index = math.floor((first_start + LOCK_LEAD) * SAMPLE_NS / f.line_ns)
+        start_zero = first_start
+        offset_ns = first_index * f.line_ns - (start_zero + LOCK_LEAD) * SAMPLE_NS
 
     last_offset = max([*case.starts, *(first + count for first, count in case.exact), *case.events, *case.probes])
     line_count = first_index + last_offset + case.tail
@@ -363,7 +372,8 @@ CASE_LIST = [
     Case("lock2", 2, 120, marked_bars, (0,), ((1, 5),)),
     Case("lock3", 3, 120, marked_bars, (0,), ((1, 7),), long_line=(3, 183)),
     Case("workload", 4, 740, marked_bars, (0,), ((1, 6), (37, 4)), events=(9, 10, 11, 12)),
-    Case("virus", 4, 100, "virus", (0,), (), events=(12,), loop=0x000F, cable=CABLE, adapt_lines=40),
+    Case("virus", 4, 100, "virus", (0,), (), events=(16,), tail=1, loop=0x000F, cable=CABLE,
+         adapt_lines=40, written_taps=EQ_TAPS, prompt_start=True),
     Case("resets", 4, 100, marked_bars, (0, 9), ((1, 3), (10, 3), (14, 4)), events=(1, 5, 13),
          setup=2500, second_ramp=True),
     Case("bist", 4, 100, marked_bars, (0, 9, 18), ((1, 2), (10, 2), (19, 2)), events=(13,), setup=6600),
