@@ -118,3 +118,33 @@ Later cases
      - serious
      - A started output line always finishes, EAV included. A source line that starts while the port is busy is not sent, and blanking words follow until a source line finds the port idle.
      - port checker in every run; ``+test=adc_loss`` (ADC clock returned at several line positions)
+   * - L3
+     - Registers that the RTL repeats on purpose (the comb's one-hot selects, the equalizer's per-tap step sizes, each unit's own format copy) have equal next states, so synthesis merges each group into one register. The fanout they were meant to share falls on one register, and the stage 2 registers read other registers than the RTL's, which the ``rtl`` check reports as 112 differing registers (run R8).
+     - serious
+     - The RTL marks those registers ``keep``, with the reason at the declaration, and the synthesis script keeps every register so marked.
+     - sign-off ``rtl`` and ``equiv`` checks (run R9)
+   * - L4
+     - The platform's wire RC puts half of Metal5's capacitance and two to four times the resistance of Metal2 to Metal5, so long nets read 30% light at global route and the ECO on global routes predicts slack that the extracted layout does not keep (-0.38 ns predicted, -0.51 ns extracted, run R8).
+     - serious
+     - Layer RC fitted per layer to the kit's extraction of run R8 (``scripts/fit_wire_rc.py``, ``flow/wire_rc.tcl``), with sign-off's corner scales.
+     - ``scripts/fit_wire_rc.py compare`` on R8's nets (within 5% on nets over 100 fF); setup at the slow corner in run R9
+   * - L5
+     - The resizer puts hold buffers at the driver, so a register that launches a short and a long path delays both, and a hold repair in the shift mode cannot see functional setup. Two such cells cost the comb's stage 2 1.8 ns (run R9, first attempt).
+     - serious
+     - Before routing, a delay cell goes in front of each endpoint pin that misses hold (``flow/hold.tcl``), and the ECO's delay cells sit at their load pins.
+     - setup and hold in every mode and corner (run R9)
+   * - L6
+     - ``test_mode`` and ``scan_en`` are constant under case analysis in the functional modes, and the resizer leaves constant nets alone, so the ``test_mode`` pad drove every load (1.913 ns of slew against 1.2, run R8).
+     - moderate
+     - Placement frees both from case analysis for the design repair, which builds their buffer trees.
+     - sign-off ``electrical`` check in every mode (run R9)
+   * - L7
+     - Every tri-state and bidirectional pad of the kit is characterized to 10 pF on its pad pin, and the pad adds 0.25 pF, so a 10 pF board load on ``spi_miso`` lies outside the tables.
+     - moderate
+     - ``spi_miso`` is specified at 9.5 pF and the SDC carries it.
+     - sign-off ``electrical`` check (run R9)
+   * - L8
+     - The VSS pad straps of the north and south edges put TopVia2 cuts on the ring, and at the north-east corner they met pdngen's own corner cuts (TV2.b, run R8).
+     - moderate
+     - Strap cut arrays stop 3 um short of any TopVia2 array of the ring, on every pad strap.
+     - sign-off ``drc`` check (run R9)

@@ -96,6 +96,26 @@ One row for each run that decided something, and a record of each beside this ta
      - 0
      - TV2.b (8); density passes; LVS pass
      - 56.0%
+   * - R9a
+     - comb in ones' complement, selects kept; step sizes and format copies still merged
+     - global route (stopped at the clock tree, ODB-1200)
+     - 47,539
+     - -0.247 (global route, calibrated RC)
+     - -3.47
+     - not run
+     - 0
+     - not run
+     - 53.6%
+   * - R9b
+     - commit ``3922ccc`` with every intended copy kept
+     - global route after the tree (stopped)
+     - 49,713
+     - -1.206 (after the tree; -0.140 before it)
+     - -20.3
+     - not run
+     - 0
+     - not run
+     - 56.0%
 
 Function runs:
 
@@ -130,3 +150,23 @@ Function runs:
      - ``54a7dd0``
      - ``make scan-shift``, ``scan-shift-bad`` and ``bist-netlist`` on the netlist written from ``4_groute.odb`` and ``5_cts.odb``
      - chains of 1,150, 1,151, 1,150 and 1,151 flops (21 lockup latches) shift in exactly their length and survive a capture cycle (17 passed); a chain broken at flop 600 is reported; BIST passes in 5,131 cycles and flags a stuck bit in ``u_olb1`` (6 passed)
+   * - M5
+     - ``3922ccc`` (before the ``keep`` attributes of the step sizes and format copies, which change no function)
+     - ``signoff run --only lock,design,bench,coverage,mutants``
+     - PASS: bench 12 runs, coverage 98.31% of lines and 98.06% of branches, mutants 27 of 30 and 14 of 20
+   * - N1
+     - ``f7806e7``
+     - ``make netsims-final`` on run R8's final netlist
+     - scan 17 of 17 (4 chains of 1,151 to 1,152 flops, 20 lockup latches); BIST 48 of 48 rules over eight cases, a stuck cell in each macro flagged in its own bit, 5,131 cycles from the pad and 5,133 from the register; the bad cases fail where they should
+   * - P1
+     - ``0e0d8d2``
+     - ``make measure-power`` (gate-level activity) on run R8's final database
+     - virus 57.74 mW, workload 54.60 mW of standard cells (ratio 0.946); over the whole virus run 77.32 mW in all, against sign-off's 77.30 mW
+   * - V1
+     - ``e1e1845``
+     - the virus restructured (``v1_virus_activity.rst``)
+     - 38,980 of 49,141 cycles at full activity (79.3%, from 65.9%); bench passes
+   * - C1
+     - ``e1e1845``
+     - ``.ci/run`` in a clean clone
+     - 7 steps passed in 36.7 minutes, beside a flow run
