@@ -96,6 +96,16 @@ One row for each run that decided something, and a record of each beside this ta
      - 0
      - TV2.b (8); density passes; LVS pass
      - 56.0%
+   * - R9
+     - commit ``6faab3a`` (R9b's placement, hold delays at the endpoints, ECO to a 0.1 ns margin)
+     - full flow, GDS; full sign-off with ``--record``
+     - 50,807
+     - -0.113
+     - -0.113
+     - -0.034 (``shift``, fast)
+     - 0
+     - DRC and LVS pass
+     - 56.6%
    * - R9a
      - comb in ones' complement, selects kept; step sizes and format copies still merged
      - global route (stopped at the clock tree, ODB-1200)

@@ -108,3 +108,66 @@ The final database holds 50,807 placed cells by the flow's count (56.6% utilizat
    * - final, flow's timing on the scaled extraction
      - -0.113
      - -0.11
+
+Sign-off
+--------
+
+One ``signoff run --record`` on the final database (94 minutes at ``-j 8``) gave OPEN: 28 checks pass, ``slack`` is open, and ``runs/signoff.csv`` holds the recorded figures.
+
+.. code-block:: text
+
+   OPEN  slack   setup/func/slow_1p08V_125C: -0.11252 ns, u_core.u_comb_filter.s1_back_saved to s2_lower_diff[5]; 1 of 10095 endpoints miss
+                 hold/shift/fast_1p32V_m40C: -0.033794 ns, scan_en to u_core.u_mbist.u_start_sync.stage1_q/SCE; 3 of 14756 endpoints miss, 0.08327 ns in all
+   PASS  rtl, equiv, gatesim, electrical (28 of 28), drc (3 of 3), lvs (26 of 26), antenna, routing, power, ir, clocks, crossings, bench, coverage, mutants
+   power: activity is counted from 84677.6 to 409540 ns of the run's 409540
+   SIGNOFF OPEN vdec_chip (not signed off): 28 passed; open: slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R8
+     - R9
+   * - setup, ``func`` and ``bist`` slow / typical / fast (ns)
+     - -0.510 / 2.182 / 2.809
+     - -0.113 / 1.955 / 2.709
+   * - setup, ``shift`` slow / typical / fast (ns)
+     - 0.382 / 3.227 / 4.719
+     - 0.800 / 3.457 / 4.847
+   * - hold, ``func`` and ``bist`` slow / typical / fast (ns)
+     - 0.240 / 0.107 / 0.015
+     - 0.308 / 0.140 / 0.055
+   * - hold, ``shift`` slow / typical / fast (ns)
+     - 0.240 / 0.107 / 0.015
+     - 0.172 / 0.061 / -0.034
+   * - ``rtl`` registers differing
+     - 112
+     - 0
+   * - slew and capacitance pins over
+     - 12 and 2
+     - 0 and 0
+   * - DRC
+     - TV2.b, 8 markers
+     - pass
+   * - placed cells (command)
+     - 49,811
+     - 50,807
+   * - power, virus (mW)
+     - 77.3 over the whole run
+     - 86.2 over its full-activity window
+   * - IR drop, VDD and VSS (mV)
+     - 3.69, 3.78
+     - 3.97, 4.03
+   * - own power, virus and workload standard cells (mW)
+     - 144.7, 111.6 (propagated register activity)
+     - 57.96, 54.83 (gate-level)
+   * - core-clock skew, slow (own)
+     - 0.434 ns
+     - 0.396 ns
+   * - command's ``clock_skew_ns``
+     - 1.099
+     - 1.120
+
+The shift-mode hold miss is a gap in the flow: the rounds on the extracted layout repair hold in ``func`` only, and ``scan_en``'s new buffer tree reaches the ``u_mbist`` start synchronizer 0.034 ns early on extracted parasitics at the fast corner. An extracted round in ``shift`` at the fast corner closes it. The comb's last 0.113 ns needs buffering of its select nets before detailed route or more select copies, since the extracted rounds can only size. The own checks (scan 17 of 17, BIST 48 of 48, four-state, size, clock, power and their bad cases) all pass on R9's final database and netlist.
+
+What was not run: the IR hot-spot fixes, and a ``make signoff`` from an empty build folder on a clean checkout (R9 reused R9b's synthesis, placement and global route, whose inputs are unchanged).
