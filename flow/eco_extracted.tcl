@@ -112,10 +112,49 @@ proc hold_delays {} {
 }
 set hold_delays 0
 
+# LONG NETS ON SETUP PATHS
+# The resizer cannot buffer here (RSZ-0075), so it can only size a gate that drives a long wire, and the
+# kit has no nand3 stronger than nand3_1. Run R9's last setup miss (-0.113 ns at the slow corner) was such a
+# net: a nand3_1 in the comb's stage 2 driving one load 270 um away, 118 fF of wire and 1.34 ns of delay.
+# On a path with less than the margin of setup slack, a net whose driver takes over 0.8 ns and whose wire
+# carries over 50 fF gets a buffer beside its driver, which then drives every load of the net.
+proc buffer_long_nets {margin} {
+  set nets {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 \
+      -endpoint_path_count 1] {
+    set previous ""
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && $arrival - $previous > 0.8 && [get_property $pin direction] eq "output"
+          && [string first / [get_full_name $pin]] >= 0} {
+        set net [get_nets -of_objects $pin]
+        if {[$net wire_capacitance [sta::cmd_scene] max] > 50e-15} {
+          dict set nets [get_full_name $net] [list $net $pin]
+        }
+      }
+      set previous $arrival
+    }
+  }
+  dict for {name item} $nets {
+    lassign $item net driver
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set box [[sta::sta_to_db_pin $driver] getBBox]
+    incr ::long_net_buffers
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+      -location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]] \
+      -buffer_name setup_extracted_$::long_net_buffers -net_name setup_extracted_net_$::long_net_buffers
+    puts "Long net: $name from [get_full_name $driver], [llength $loads] loads"
+  }
+}
+set long_net_buffers 0
+
 # REPAIR
-# The slow round repairs slew, capacitance, clock fanout, setup and recovery, mostly by sizing and pin
-# swaps; the fast round adds hold delays. Each ends with a slew and capacitance repair, since setup
-# sizing loads the drivers ahead of it (a 320 fF pin after the ECO of run R8).
+# The slow round repairs slew, capacitance, clock fanout, setup and recovery, by buffers on long nets of
+# failing paths, sizing and pin swaps; the fast rounds add hold delays, in the functional mode and then in
+# the shift mode (whose hold at the fast corner was never repaired on the extracted layout before run R10,
+# and missed by 0.034 ns on three scan-enable pins in R9). Each ends with a slew and capacitance repair,
+# since setup sizing loads the drivers ahead of it (a 320 fF pin after the ECO of run R8).
 remove_fillers
 global_route -congestion_iterations 50
 global_route -start_incremental
@@ -123,6 +162,7 @@ detailed_placement
 if {"slow" in $corners} {
   split_clock_fanout
   repair_design
+  buffer_long_nets 0.1
   repair_timing -setup -max_passes 10 -skip_buffer_removal -verbose
 } else {
   hold_delays

@@ -59,10 +59,10 @@ $(FLOW_BUILD)/eco.stamp: FORCE
 	$(call stamp,,$(FLOW_BUILD)/7_route.odb $(SDC_FILES) $(FLOW_COMMON) flow/eco.tcl)
 
 $(FLOW_BUILD)/eco_extracted.stamp: FORCE
-	$(call stamp,,$(FLOW_BUILD)/8_final.odb $(SDC_FILES) $(FLOW_COMMON) flow/eco_extracted.tcl flow/extract.tcl flow/parasitics.tcl)
+	$(call stamp,$(EXTRACTED_ROUNDS),$(FLOW_BUILD)/8_final.odb $(SDC_FILES) $(FLOW_COMMON) flow/eco_extracted.tcl flow/extract.tcl flow/parasitics.tcl)
 
 $(FLOW_BUILD)/final.stamp: FORCE
-	$(call stamp,,$(FLOW_BUILD)/9_eco.odb $(SDC_FILES) $(FLOW_COMMON) flow/final.tcl flow/parasitics.tcl)
+	$(call stamp,,$(FLOW_BUILD)/9_eco.odb $(SDC_FILES) $(FLOW_COMMON) flow/final.tcl flow/pdn_top.tcl flow/parasitics.tcl)
 
 $(FLOW_BUILD)/gds.stamp: FORCE
 	$(call stamp,$(GDS_FILES),$(FLOW_BUILD)/6_final.def flow/flow.mk flow/fill.py)
@@ -110,16 +110,17 @@ $(FLOW_BUILD)/8_final.odb: $(FLOW_BUILD)/7_route.odb $(FLOW_BUILD)/eco.stamp
 	  test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }; \
 	done
 
-# The last rounds repair on the extracted layout, setup and slew at the slow corner and hold at the fast one.
-EXTRACTED_ROUNDS := slow:8_final:9_eco_slow fast:9_eco_slow:9_eco
+# The last rounds repair on the extracted layout: setup and slew at the slow corner, then hold at the fast
+# corner in the functional mode and in the shift mode.
+EXTRACTED_ROUNDS := func:slow:8_final:9_eco_slow func:fast:9_eco_slow:9_eco_fast shift:fast:9_eco_fast:9_eco
 
 $(FLOW_BUILD)/9_eco.odb: $(FLOW_BUILD)/8_final.odb $(FLOW_BUILD)/eco_extracted.stamp
 	@for round in $(EXTRACTED_ROUNDS); do \
-	  IFS=: read corner input output <<< "$$round"; \
+	  IFS=: read mode corner input output <<< "$$round"; \
 	  ECO_INPUT=$$input ECO_SPEF=$(FLOW_BUILD)/$${output}_input.spef $(OPENROAD) flow/extract.tcl \
 	    > $(FLOW_BUILD)/$${output}_extract.log 2>&1 || { rm -f $@; exit 1; }; \
-	  CORNERS=$$corner ECO_INPUT=$$input ECO_OUTPUT=$$output ECO_SPEF=$(FLOW_BUILD)/$${output}_input.spef \
-	    $(OPENROAD) flow/eco_extracted.tcl 2>&1 | tee $(FLOW_BUILD)/$$output.log; \
+	  CORNERS=$$corner SDC_FILE=constraints/vdec_chip_$$mode.sdc ECO_INPUT=$$input ECO_OUTPUT=$$output \
+	    ECO_SPEF=$(FLOW_BUILD)/$${output}_input.spef $(OPENROAD) flow/eco_extracted.tcl 2>&1 | tee $(FLOW_BUILD)/$$output.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }; \
 	done
 
