@@ -154,20 +154,24 @@ set long_net_buffers 0
 # failing paths, sizing and pin swaps; the fast rounds add hold delays, in the functional mode and then in
 # the shift mode (whose hold at the fast corner was never repaired on the extracted layout before run R10,
 # and missed by 0.034 ns on three scan-enable pins in R9). Each ends with a slew and capacitance repair,
-# since setup sizing loads the drivers ahead of it (a 320 fF pin after the ECO of run R8).
+# since setup sizing loads the drivers ahead of it (a 320 fF pin after the ECO of run R8). The slow round
+# keeps 20% below the slew and capacitance limits, because the later rounds route some nets again: in the
+# first try of run R10 one net grew from 168 to 186 fF after the slow round, and its nor2_1 then missed the
+# slow corner's slew limit by 0.17 ns (2.675 ns against 2.507).
 remove_fillers
 global_route -congestion_iterations 50
 global_route -start_incremental
 detailed_placement
 if {"slow" in $corners} {
   split_clock_fanout
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 20
   buffer_long_nets 0.1
   repair_timing -setup -max_passes 10 -skip_buffer_removal -verbose
+  repair_design -slew_margin 20 -cap_margin 20
 } else {
   hold_delays
+  repair_design
 }
-repair_design
 report_worst_slack -max
 report_tns
 report_worst_slack -min

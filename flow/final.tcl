@@ -3,10 +3,6 @@ load_stage 9_eco
 set_propagated_clock [all_clocks]
 global_connect
 
-# TOP-METAL STRAPS (flow/pdn_top.tcl)
-source $flow_dir/pdn_top.tcl
-add_top_straps
-
 # PORT TERMINALS
 # Signal ports stand on the bond pads, whose pin has shapes on Metal2 to TopMetal2. The pad placer puts the
 # terminal on TopMetal2, and sign-off holds every signal net, ports included, to Metal5. Each signal

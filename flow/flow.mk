@@ -19,7 +19,7 @@ export CORE_PERIOD := 8.333
 OPENROAD := openroad -no_init -exit
 FLOW_COMMON := flow/setup.tcl flow/reports.tcl flow/wire_rc.tcl
 
-.PHONY: synth floorplan place groute cts route_global route eco final final-timing gds ci-flow flow-checks check-floorplan \
+.PHONY: synth floorplan place groute cts route_global route straps eco final final-timing gds ci-flow flow-checks check-floorplan \
   test-check-floorplan early FORCE
 
 # CONTENT STAMPS
@@ -58,11 +58,14 @@ $(FLOW_BUILD)/route.stamp: FORCE
 $(FLOW_BUILD)/eco.stamp: FORCE
 	$(call stamp,,$(FLOW_BUILD)/7_route.odb $(SDC_FILES) $(FLOW_COMMON) flow/eco.tcl)
 
+$(FLOW_BUILD)/straps.stamp: FORCE
+	$(call stamp,,$(FLOW_BUILD)/8_final.odb $(FLOW_COMMON) flow/straps.tcl flow/pdn_top.tcl)
+
 $(FLOW_BUILD)/eco_extracted.stamp: FORCE
-	$(call stamp,$(EXTRACTED_ROUNDS),$(FLOW_BUILD)/8_final.odb $(SDC_FILES) $(FLOW_COMMON) flow/eco_extracted.tcl flow/extract.tcl flow/parasitics.tcl)
+	$(call stamp,$(EXTRACTED_ROUNDS),$(FLOW_BUILD)/8_straps.odb $(SDC_FILES) $(FLOW_COMMON) flow/eco_extracted.tcl flow/extract.tcl flow/parasitics.tcl)
 
 $(FLOW_BUILD)/final.stamp: FORCE
-	$(call stamp,,$(FLOW_BUILD)/9_eco.odb $(SDC_FILES) $(FLOW_COMMON) flow/final.tcl flow/pdn_top.tcl flow/parasitics.tcl)
+	$(call stamp,,$(FLOW_BUILD)/9_eco.odb $(SDC_FILES) $(FLOW_COMMON) flow/final.tcl flow/parasitics.tcl)
 
 $(FLOW_BUILD)/gds.stamp: FORCE
 	$(call stamp,$(GDS_FILES),$(FLOW_BUILD)/6_final.def flow/flow.mk flow/fill.py)
@@ -110,11 +113,15 @@ $(FLOW_BUILD)/8_final.odb: $(FLOW_BUILD)/7_route.odb $(FLOW_BUILD)/eco.stamp
 	  test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }; \
 	done
 
+# The top-metal straps of flow/pdn_top.tcl join the routed layout before the extracted rounds.
+$(FLOW_BUILD)/8_straps.odb: $(FLOW_BUILD)/8_final.odb $(FLOW_BUILD)/straps.stamp
+	$(OPENROAD) flow/straps.tcl 2>&1 | tee $(FLOW_BUILD)/8_straps.log; test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
+
 # The last rounds repair on the extracted layout: setup and slew at the slow corner, then hold at the fast
 # corner in the functional mode and in the shift mode.
-EXTRACTED_ROUNDS := func:slow:8_final:9_eco_slow func:fast:9_eco_slow:9_eco_fast shift:fast:9_eco_fast:9_eco
+EXTRACTED_ROUNDS := func:slow:8_straps:9_eco_slow func:fast:9_eco_slow:9_eco_fast shift:fast:9_eco_fast:9_eco
 
-$(FLOW_BUILD)/9_eco.odb: $(FLOW_BUILD)/8_final.odb $(FLOW_BUILD)/eco_extracted.stamp
+$(FLOW_BUILD)/9_eco.odb: $(FLOW_BUILD)/8_straps.odb $(FLOW_BUILD)/eco_extracted.stamp
 	@for round in $(EXTRACTED_ROUNDS); do \
 	  IFS=: read mode corner input output <<< "$$round"; \
 	  ECO_INPUT=$$input ECO_SPEF=$(FLOW_BUILD)/$${output}_input.spef $(OPENROAD) flow/extract.tcl \
@@ -136,6 +143,7 @@ groute: $(FLOW_BUILD)/4_groute.odb
 cts: $(FLOW_BUILD)/5_cts.odb
 route_global: $(FLOW_BUILD)/6_groute.odb
 route: $(FLOW_BUILD)/7_route.odb
+straps: $(FLOW_BUILD)/8_straps.odb
 eco: $(FLOW_BUILD)/9_eco.odb
 
 # TIMING BY CORNER
