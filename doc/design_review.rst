@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. They worked concrete cases through it (pin and area counts, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards) and reported faults that they could show. Each row gives the failing case, its severity, the fix that the plan now carries, and the run or check that covers it. The second table holds cases found later by reading the plan against the requirements.
+The first table carries the faults found in the plan before design work, each a concrete case worked through it (pin and area counts, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards). Each row gives the failing case, its severity, the fix that the plan now carries, and the run or check that covers it. The second table holds cases found later by reading the plan against the requirements.
 
 Plan review
 -----------
@@ -148,3 +148,18 @@ Later cases
      - moderate
      - Strap cut arrays stop 3 um short of any TopVia2 array of the ring, on every pad strap.
      - sign-off ``drc`` check (run R9)
+   * - L9
+     - On the extracted layout the resizer can only size (RSZ-0075), and the kit has no nand3 above nand3_1. A nand3_1 in the comb's stage 2 drove one load 270 um away (118 fF of wire, 1.34 ns at the slow corner), the last setup miss of run R9 (-0.113 ns).
+     - serious
+     - The slow extracted round puts a buffer beside the driver of each net on a failing path whose driver takes over 0.8 ns and whose wire carries over 50 fF (``flow/eco_extracted.tcl``).
+     - setup at the slow corner in ``func`` and ``bist`` (run R10)
+   * - L10
+     - The extracted ECO rounds repaired hold in ``func`` only, so shift-mode hold on the extracted layout was never repaired: three ``scan_en`` pins missed by 0.034 ns at the fast corner (run R9).
+     - moderate
+     - A third extracted round repairs hold in ``shift`` at the fast corner.
+     - hold in ``shift`` at every corner (run R10)
+   * - L11
+     - The virus drop rises from the ring to the middle of the core's east half, and the worst 10% of it lies over the line lock, sync slicer, register file and chroma demodulator with 205 clock-tree buffers in 0.2 mm2 (run R9). The top mesh's lateral resistance sets it, with the clock buffers' density under the worst spot.
+     - minor (4.0 mV against 24 mV)
+     - One more strap of each net in every gap of the top mesh, on TopMetal1 and TopMetal2, with TopVia2 arrays at each crossing of its own net (``flow/pdn_top.tcl``). Spreading the clock buffers is not done.
+     - sign-off ``ir`` on the virus and ``drc`` (run R10)

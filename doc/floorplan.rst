@@ -90,14 +90,17 @@ Positions are derived from the core outline in ``flow/macros.tcl``: x snaps to t
 Power grid
 ----------
 
-Core supply enters through five VDD and five VSS pads. The grid is uniform at first.
+Core supply enters through five VDD and five VSS pads. The grid is uniform. ``pdngen`` builds it at the
+floorplan, and the final stage adds one strap in every gap between two top straps, on TopMetal1 and on
+TopMetal2 (``flow/pdn_top.tcl``), which halves the top mesh's pitch, for the power virus's drop (run R10).
 
 ==================  =========================================================================
 layer               use
 ==================  =========================================================================
 TopMetal1/2 ring    10 um wide, 4 um apart, 6 um outside the core, joined to every core pad
-TopMetal1 straps    north-south, 4 um wide, 75.6 um pitch, via stacks down to the Metal1 rails
-TopMetal2 straps    east-west, 4 um wide, 75.6 um pitch
+TopMetal1 straps    north-south, 4 um wide, 75.6 um pitch, via stacks down to the Metal1 rails;
+                    from the final stage one more in every gap, joined to TopMetal2 only
+TopMetal2 straps    east-west, 4 um wide, 75.6 um pitch; from the final stage one more in every gap
 Metal1 rails        0.44 um on every row boundary
 Metal5 straps       over each SRAM, east-west, 3 um wide, 20 um pitch, crossing the Metal4 pins
                     ``VDD!``, ``VDDARRAY!`` and ``VSS!`` and joined to TopMetal1 above

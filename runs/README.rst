@@ -126,6 +126,26 @@ One row for each run that decided something, and a record of each beside this ta
      - 0
      - not run
      - 56.0%
+   * - R10a
+     - commit ``f4cf153`` (flow), RTL of R9; straps in the final stage
+     - R9's ``8_final`` and three extracted ECO rounds, GDS; full sign-off
+     - 50,853
+     - 0.246
+     - 0
+     - 0.058 (met)
+     - 0
+     - DRC and LVS pass; ``electrical`` fails on one slew (2.675 ns against 2.507)
+     - 56.6%
+   * - R10
+     - commit ``01cc74d`` (flow), RTL of R9; straps before the extracted rounds
+     - R9's ``8_final``, straps, three extracted ECO rounds, GDS; full sign-off, ``--release``
+     - 50,853
+     - 0.246
+     - 0
+     - 0.054 (met)
+     - 0
+     - R10_DRCCELL
+     - 56.6%
 
 Function runs:
 
@@ -180,3 +200,15 @@ Function runs:
      - ``e1e1845``
      - ``.ci/run`` in a clean clone
      - 7 steps passed in 36.7 minutes, beside a flow run
+   * - N2
+     - ``01cc74d``
+     - ``make netsims-final`` on run R10's final netlist (inside ``make own-checks``)
+     - scan 17 of 17 (4 chains of 1,163 to 1,164 flops, 17 lockup latches), and the chain cut at flop 600 of chain 2 fails on that chain only; BIST 48 of 48 rules over eight cases, a stuck cell in each macro flagged in its own bit, 5,131 cycles from the pad and 5,133 from the register; the bad cases fail where they should
+   * - P2
+     - ``01cc74d``
+     - ``make measure-power`` on run R10's final database
+     - virus 57.99 mW, workload 54.85 mW of standard cells (ratio 0.946)
+   * - H1
+     - ``01cc74d``
+     - ``make handoff`` on run R10's final database
+     - every view written and checked (``build/handoff/MANIFEST``): GDS, LEF, Liberty by corner (clock to ``vout_data[0]`` at 10 pF 9.918, 6.112 and 4.139 ns at slow, typical and fast), netlists with and without supplies (50,924 cells: 50,853 standard cells, 65 pads, 6 SRAMs), SPEF by corner, SDC by mode, and the virus SAIF of the R10 netlist. The first try copied R9's SAIF, which ``make virus-activity`` had written before; ``make handoff`` now simulates it again when it is older than the final netlist

@@ -27,7 +27,15 @@ HANDOFF_STEP := handoff_step() { \
 
 # HAND-OFF VIEWS OF THE FINAL DATABASE
 # The inputs are checked here rather than named as prerequisites, so that this target never starts the flow.
+# The virus activity is simulated again when it is older than the final netlist (run R10's first hand-off
+# copied R9's), since it is a view of that netlist.
 handoff:
+	@if [ "$(HANDOFF_ACTIVITY)" = build/power/vdec_chip_virus.saif ] && [ -s $(HANDOFF_SOURCE)/6_final.v ] \
+	  && { [ ! -s $(HANDOFF_ACTIVITY) ] || [ $(HANDOFF_SOURCE)/6_final.v -nt $(HANDOFF_ACTIVITY) ]; }; then \
+	  $(MAKE) --no-print-directory virus-activity POWER_NETLIST=$(HANDOFF_SOURCE)/6_final.v || exit 1; \
+	fi
+	@test ! $(HANDOFF_SOURCE)/6_final.v -nt $(HANDOFF_ACTIVITY) \
+	  || { echo "handoff: $(HANDOFF_ACTIVITY) is older than $(HANDOFF_SOURCE)/6_final.v"; exit 1; }
 	@missing=0; \
 	for input in $(HANDOFF_INPUTS); do \
 	  test -s $$input || { echo "handoff: missing or empty $$input"; missing=1; }; \
