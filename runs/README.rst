@@ -144,7 +144,7 @@ One row for each run that decided something, and a record of each beside this ta
      - 0
      - 0.054 (met)
      - 0
-     - R10_DRCCELL
+     - DRC (extra rules included) and LVS pass; ``SIGNOFF PASS`` in ``make signoff`` and ``--release``
      - 56.6%
 
 Function runs:

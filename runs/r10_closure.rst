@@ -152,4 +152,16 @@ The sign-off excerpt:
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS vdec_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-MAKE_SIGNOFF
+``make signoff`` on the same database, which runs the kit's extra DRC rules as well, ended the same way:
+
+::
+
+   PASS  drc          3 of 3 items passed, 5538 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS vdec_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks at its end (``make own-checks``) passed 9 of 9: scan 17 of 17 and BIST 48 of 48 on the
+final netlist (``runs/n2_final_netlist_sims.rst``), the four-state simulation, 50,781 placed standard cells
+(56.6%), core-clock skew 0.385 ns at slow and 0.155 ns at fast with insertion up to 2.860 ns, and standard-cell
+power of 57.99 mW on the virus against 54.85 mW on the workload; each bad case failed as it must. The whole
+``make signoff`` took 114 minutes with the flow's stages up to date.

@@ -121,7 +121,7 @@ After the straps (R10)
         - 0.155 ns, 1.072 to 1.227 ns
       * - DRC (main, extra rules, density)
         - pass; 817 ``Pad.fR`` markers inside the kit's pads noted, not counted
-        - R10_DRC
+        - pass, the kit's extra rules included; the same 817 ``Pad.fR`` markers noted
       * - router violations, antenna nets after the last ECO round
         - 0, 0
         - 0, 0

@@ -8,7 +8,7 @@ The picture is the final database of run R10: the four line-delay SRAMs in the n
 
 ## Release 1.0
 
-Release 1.0 is RELEASE_COMMIT on `main`, dated 2026-12-21 and tagged `v1.0`. Its database is that of run R10 (flow of commit `01cc74d`; the commits after it change the sign-off records `signoff/pending` and `runs/signoff.csv`, documents and report scripts only). On that database `make signoff` gave **SIGNOFF PASS** for `vdec_chip` in the modes `func`, `shift` and `bist` at the slow, typical and fast corners, with every one of the project's own checks passing (9 of 9), and `signoff run --release` passed. Stages up to R9's `8_final` came from the build cache, whose content stamps matched the committed inputs. A build from an empty folder was not run for this release; at the pinned thread count (`THREADS` = 8) it takes about four hours to the GDS, and sign-off about 95 minutes more.
+Release 1.0 is the commit on `main` tagged `v1.0`, dated 2026-12-21. Its database is that of run R10 (flow of commit `01cc74d`; the commits after it change only the sign-off records `signoff/pending` and `runs/signoff.csv`, documents, the report scripts and the hand-off target). On that database `make signoff` gave **SIGNOFF PASS** for `vdec_chip` in the modes `func`, `shift` and `bist` at the slow, typical and fast corners, with every one of the project's own checks passing (9 of 9), and `signoff run --release` passed. Stages up to R9's `8_final` came from the build cache, whose content stamps matched the committed inputs. A build from an empty folder was not run for this release; at the pinned thread count (`THREADS` = 8) it takes about four hours to the GDS, and `make signoff` about two hours more (114 minutes for R10, own checks included).
 
 ## Targets and results
 
@@ -16,7 +16,7 @@ Figures come from run R10 (flow of commit `01cc74d`) unless the row says otherwi
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 8.333 ns, slack >= 0 in every mode and corner | 0.246 ns at the slow corner in `func` and `bist` (on the `bist_fail` output budget; the comb 0.518 ns), 0.798 ns in `shift`; typical 1.962 ns, fast 2.707 ns | R10 |
+| core clock, setup | 8.333 ns, slack >= 0 in every mode and corner | 0.246 ns at the slow corner in `func` and `bist` (on the `bist_fail` output budget; the comb's worst 0.518 ns in the flow's final report), 0.798 ns in `shift`; typical 1.962 ns, fast 2.707 ns | R10 |
 | hold | slack >= 0 | 0.054 ns at the fast corner in every mode; 0.146 ns typical, 0.301 ns slow | R10 |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | pass in every mode and corner, 28 of 28 (the board-facing pad pins held to their tables' range) | R10 |
 | placed cells | about 50,000 (corrected plan at `EQ_TAPS` = 6) | 50,781 standard cells (50,853 by the command's count) | R10 |
@@ -29,7 +29,7 @@ Figures come from run R10 (flow of commit `01cc74d`) unless the row says otherwi
 | mutants, coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | 27 of 30, 14 of 20; 98.31% of lines, 98.06% of branches | R10 |
 | netlist against RTL, gate-level simulation, equivalence, crossings | pass | pass | R10 |
 | detailed route, antennas | no violation | 0 router violations, `antenna` passes | R10 |
-| DRC, LVS | clean | T_DRC | R10 |
+| DRC, LVS | clean | DRC passes (main deck, the kit's extra rules and density; 817 `Pad.fR` markers where a bond pad meets its pad cell are noted inside the kit's black boxes and not counted); LVS passes (26 of 26) | R10 |
 | scan shift through every chain, capture cycle | passes | four chains of 1,163, 1,163, 1,163 and 1,164 flops with 17 lockup latches shift, capture and unload on the final netlist; a chain cut on purpose fails | R10 |
 | BIST on the final netlist, a stuck cell in each macro | detected, in its own flag | passes on good memories; each of the six faults sets `bist_fail` and its own BIST flag, started from the pad and from the register | R10 |
 
