@@ -8,7 +8,7 @@ The picture is the final database of run R10: the four line-delay SRAMs in the n
 
 ## Release 1.0
 
-Release 1.0 is the commit on `main` tagged `v1.0`, dated 2026-12-21. Its database is that of run R10 (flow of commit `01cc74d`; the commits after it change only the sign-off records `signoff/pending` and `runs/signoff.csv`, documents, the report scripts and the hand-off target). On that database `make signoff` gave **SIGNOFF PASS** for `vdec_chip` in the modes `func`, `shift` and `bist` at the slow, typical and fast corners, with every one of the project's own checks passing (9 of 9), and `signoff run --release` passed. Stages up to R9's `8_final` came from the build cache, whose content stamps matched the committed inputs. A build from an empty folder was not run for this release; at the pinned thread count (`THREADS` = 8) it takes about four hours to the GDS, and `make signoff` about two hours more (114 minutes for R10, own checks included).
+Release 1.0 is commit `123199c` on `main`, tagged `v1.0`, dated 2026-12-21. Its database is that of run R10 (flow of commit `01cc74d`; the commits after it change only the sign-off records `signoff/pending` and `runs/signoff.csv`, documents, the report scripts and the hand-off target). On that database `make signoff` gave **SIGNOFF PASS** for `vdec_chip` in the modes `func`, `shift` and `bist` at the slow, typical and fast corners, with every one of the project's own checks passing (9 of 9), and `signoff run --release` passed. Stages up to R9's `8_final` came from the build cache, whose content stamps matched the committed inputs. A build from an empty folder was not run for this release; at the pinned thread count (`THREADS` = 8) it takes about four hours to the GDS, and `make signoff` about two hours more (114 minutes for R10, own checks included).
 
 ## Targets and results
 
