@@ -136,8 +136,10 @@ The capacitances come from an ngspice AC analysis of the kit's netlists with typ
 (``scripts/decap_cap.sh``).
 
 Decap goes in after global route and before the fill cells and the detailed router, so the router sees its
-Metal1 and routes around it. Decap added to a routed layout breaks Metal1 spacing to the wires, which is why
-the earlier flow used none. ``analyze_power_grid`` maps the drop on VDD with the timer's default activities,
+Metal1 and routes around it. Releases 1.0 and 1.1 had no decap, on the belief that decap cells break the
+kit's Metal1 spacing rule (M1.b); no run of this project showed that. The sign-off command's ``drc`` check
+(the kit's deck with its extra rules) passed on run R12's GDS, whose 29,489 decap cells went in this way
+(``signoff run --only drc``, 5,786 s, 0 markers outside the pads' black boxes). ``analyze_power_grid`` maps the drop on VDD with the timer's default activities,
 in which the clock tree dominates, and ``insert_decap`` fills free sites from the worst drop outward. That
 puts the decap first under the tree's leaves and in the VDD hot spot of the virus, and then spreads it over
 the rest of the core. Every cell keeps two sites of padding on each side while the decap is placed, so that
@@ -149,7 +151,8 @@ their antenna diodes must sit near the pins. An antenna diode must also sit besi
 protects, so before each antenna repair the decap within 25 um of every failing pin is taken out. Run R12,
 which had neither rule, kept two antenna faults through every round of repair (``net2731`` at
 ``fanout2685/A``, ratio 338 against 200 on Metal3, and the ``A_BIST_WEN`` input of ``u_chd1``, 318 on
-Metal2), because their diodes, and that input's hold delay cell, were legalized away from the pins.
+Metal2), because their diodes, and that input's hold delay cell, were legalized away from the pins. Run R13, with both rules, ended every antenna round of the flow at 0
+nets (``runs/r13_decap_fixes.rst``); the sign-off ``antenna`` check has not yet run on it.
 
 The decap cells are locked and kept through every later stage. A repair round takes out the fill cells
 alone, so its buffers, delay cells and antenna diodes go into the sites that fill held and the gaps that the
@@ -270,7 +273,8 @@ name                            object
 ==============================  ============================================================
 
 ``make spare-groups`` lists each group's box, its cells and tie cells, and judges the reach from every
-register on the final database. ``runs/r12_spare_groups.csv`` is that listing for run R12's final database.
+register on the final database. ``runs/r12_spare_groups.csv`` is that listing for run R12's final database, and
+``runs/r13_spare_groups.csv`` for run R13's first build, with the same groups, cells and tie cells.
 
 A change in metal goes through ``make eco-metal ECO_CHANGE=FILE``. The change file calls ``eco_spare``,
 which takes the nearest free spare of a function and frees its inputs from their tie nets, and

@@ -166,6 +166,16 @@ One row for each run that decided something, and a record of each beside this ta
      - 0
      - router 0; ``antenna`` fails on 2 nets, ``electrical`` on 12 of 28 items (SRAM BIST input slew); DRC and LVS not run
      - 56.7%
+   * - R13
+     - commit ``bd1cbf5`` (flow), RTL of R9; R12 with decap kept out of the SRAM pin bands and taken out beside failing antenna pins
+     - first build from R12's global route to the GDS (lost with its machine); second build from an empty build folder, unfinished; recorded sign-off of slack, power, placement, routing, constraints and exceptions on the first
+     - not counted
+     - 0.059
+     - 0
+     - 0.051 (met)
+     - 0
+     - router 0, the flow's antenna check 0 nets; sign-off DRC, LVS and antenna not run
+     - not counted
 
 Function runs:
 
@@ -264,3 +274,7 @@ Function runs:
      - ``adb1531``
      - ``.ci/run`` in a clean clone, with the spare cells and the flow checks' bad case
      - 7 steps passed in 30 minutes, beside the flow run of R12; the flow checks pass with the 146 spare flops' clocks tied, and fail on a functional register tied the same way
+   * - D1
+     - ``bd1cbf5``
+     - ``signoff run --only drc`` on run R12's GDS (29,489 decap cells placed before detailed routing)
+     - PASS, 3 of 3 items, 5,786 s; 817 ``Pad.fR`` markers inside the pads' black boxes noted and not counted, as in R11, and no marker outside them

@@ -113,5 +113,7 @@ Not run or not checked
 - The full sign-off, ``signoff run --release``, the hand-off views and the final-netlist simulations were not
   run on R12, since the antenna check would fail and the session had no time for the rerun.
 - The decap band in front of the SRAM pins is untested in a full run.
-- The claim that decap placed before detailed routing leaves Metal1 spacing clean rests on the router's own
-  check (no violation after every round); the kit's DRC deck was not run on R12.
+- The claim that decap placed before detailed routing leaves Metal1 spacing clean rested at first on the
+  router's own check (no violation after every round). The sign-off command's ``drc`` check was run later
+  on R12's GDS alone (``signoff run --only drc``): PASS, 3 of 3 items, in 5,786 s, with the kit's 817
+  ``Pad.fR`` markers inside the pads' black boxes noted and not counted, as in R11, and no marker outside them.

@@ -14,7 +14,7 @@ Release 1.0 is commit `123199c`, on the database of run R10 (flow of commit `01c
 
 ## Next release: spare cells and decap
 
-The flow on `main` now builds the base layers of the next release: 73 groups of spare cells (1,022 spares and 365 tie cells) after placement, so that every register lies within 150 um of a group, and about 1 nF of decap before detailed routing where the supply drops most. A metal-only ECO stage, `make eco-metal`, rewires the spares on a released database. Run R12 built that flow from an empty build folder to the GDS, but it is not signed off: two nets, a BIST input of `u_chd1` and a repair buffer's input, kept an antenna fault after every repair round, because the decap beside their pins pushed the diodes away, and seven SRAM BIST inputs missed the slew limit behind hold delay cells pushed away the same way. The flow now keeps decap out of the rows in front of each SRAM's pin edge and takes it out beside every failing pin before an antenna repair, which the next run has to confirm (`runs/r12_spares_decap.rst`). Release 1.1 stays the signed-off database, and every figure below is its own.
+The flow on `main` now builds the base layers of the next release: 73 groups of spare cells (1,022 spares and 365 tie cells) after placement, so that every register lies within 150 um of a group, and about 1 nF of decap before detailed routing where the supply drops most. A metal-only ECO stage, `make eco-metal`, rewires the spares on a released database. Run R12 reached the GDS with two antenna faults and seven SRAM BIST inputs over the slew limit, because decap pushed diodes and hold delay cells away from the pins (`runs/r12_spares_decap.rst`). The flow now keeps decap out of the rows in front of each SRAM's pin edge and takes it out beside every failing pin before an antenna repair. Run R13, with that flow (commit `bd1cbf5`), ended every antenna round at 0 nets, and six sign-off checks passed on it with a setup margin of 0.059 ns (`runs/r13_decap_fixes.rst`), but its full sign-off has not finished, so it is not a release yet. The sign-off command's DRC check passed on R12's GDS with its decap, with no marker outside the pads. Release 1.1 stays the signed-off database, and every figure below is its own.
 
 ## Targets and results
 
@@ -47,7 +47,7 @@ Figures come from run R11 (flow of commit `0b80521`) unless the row says otherwi
 - Static drop maps of the power virus: `runs/r10_ir_before.png` (run R9), `runs/r10_ir_after.png` (run R10, after the top-mesh straps) and `runs/r11_ir_after.png` (run R11, after the clock-tree leaves were sized and spread), VDD left and VSS right, on one logarithmic scale up to the 24 mV limit, written by `scripts/ir_map.py` from the command's `ir` folder; `scripts/ir_hotspots.py` lists the hot spots.
 - Hand-off views: `make handoff` built and checked every view on run R11's database (`runs/README.rst`, run H2).
 - Open: core-clock skew is 0.521 ns against the 0.6 ns limit, since the smaller leaves vary more with their load. The virus draws only 6.8% more standard-cell power than the workload, since most of it is the clock and the flops' clock pins.
-- Open for the next release: run R12 of the flow with spare cells and decap reached the GDS with two antenna faults, so it was not signed off. The fixes (no decap in front of the SRAMs' pin edges, and decap taken out beside each failing pin before an antenna repair) are in `flow/route_detail.tcl` and `flow/decap_room.tcl` and have not been run. The metal-only ECO stage was tried on R12's database (`runs/r12_eco_trial.rst`).
+- Open for the next release: run R13 (spare cells, decap, and the decap rules at SRAM pins and antenna pins) has a recorded sign-off of six checks (`runs/signoff.csv`); DRC, LVS, antenna, electrical, drop, the own checks, `--release`, the hand-off views and the metal-only ECO trial on its database have not finished. The metal-only ECO stage was tried on R12's database (`runs/r12_eco_trial.rst`).
 - The project's own checks on `main` also include the reach of the spare groups (`make spare-groups`, with its bad case), which a database without spares fails.
 
 ## Layout of the repository
