@@ -41,7 +41,7 @@ Figures come from run R11 (flow of commit `0b80521`) unless the row says otherwi
 
 ## Status
 
-- Signed off: run R11, `SIGNOFF PASS` in `make signoff` and in `signoff run --release`, recorded in `runs/signoff.csv`. `signoff/pending` has no row. `runs/r11_clock_tree.rst` gives the clock-tree change (trial trees, stages, IR before and after, sign-off figures); `runs/r10_closure.rst` and `runs/r10_ir_hotspots.rst` give the closure fixes and the top-mesh straps of release 1.0.
+- Signed off: run R11, `SIGNOFF PASS` in `make signoff` and in `signoff run --release`; its record is `runs/signoff.csv` at the release commit `eed588d` (on `main` that file now holds run R13's record). `signoff/pending` has no row. `runs/r11_clock_tree.rst` gives the clock-tree change (trial trees, stages, IR before and after, sign-off figures); `runs/r10_closure.rst` and `runs/r10_ir_hotspots.rst` give the closure fixes and the top-mesh straps of release 1.0.
 - The RTL was frozen at commit `bd89675`. Two changes followed, each with its reason in the specification (RTL freeze): the comb's stage 2 in ones' complement (setup of run R8) and registers duplicated on purpose marked `keep` (the `rtl` check of run R8).
 - The sign-off command is the project's sign-off, and only its `SIGNOFF PASS` counts. The project's own scripts cover what it does not measure (`make own-checks`): scan and BIST simulations on the final netlist, the four-state reset simulation, placed cells and utilization, core-clock skew and insertion, and workload against virus power from gate-level activity. Each has a bad case that must fail, and all passed on run R11.
 - Static drop maps of the power virus: `runs/r10_ir_before.png` (run R9), `runs/r10_ir_after.png` (run R10, after the top-mesh straps) and `runs/r11_ir_after.png` (run R11, after the clock-tree leaves were sized and spread), VDD left and VSS right, on one logarithmic scale up to the 24 mV limit, written by `scripts/ir_map.py` from the command's `ir` folder; `scripts/ir_hotspots.py` lists the hot spots.
