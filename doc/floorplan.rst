@@ -152,7 +152,13 @@ protects, so before each antenna repair the decap within 25 um of every failing 
 which had neither rule, kept two antenna faults through every round of repair (``net2731`` at
 ``fanout2685/A``, ratio 338 against 200 on Metal3, and the ``A_BIST_WEN`` input of ``u_chd1``, 318 on
 Metal2), because their diodes, and that input's hold delay cell, were legalized away from the pins. Run R13, with both rules, ended every antenna round of the flow at 0
-nets (``runs/r13_decap_fixes.rst``); the sign-off ``antenna`` check has not yet run on it.
+nets (``runs/r13_decap_fixes.rst``), and the sign-off ``antenna`` and ``electrical`` checks pass on its final
+database.
+
+``insert_decap`` places 30,127 cells (1.000 nF). In run R13, 450 of them were taken out of the SRAM pin bands
+and 1,337 beside failing antenna pins, so the final database, that of release 1.2, holds 28,340 decap cells
+(24,761 ``sg13g2_decap_8`` and 3,579 ``sg13g2_decap_4``, 340,459 um2): 0.943 nF, 3.2 times the 0.296 nF
+switched in one core cycle at the virus power.
 
 The decap cells are locked and kept through every later stage. A repair round takes out the fill cells
 alone, so its buffers, delay cells and antenna diodes go into the sites that fill held and the gaps that the
