@@ -280,7 +280,7 @@ name                            object
 
 ``make spare-groups`` lists each group's box, its cells and tie cells, and judges the reach from every
 register on the final database. ``runs/r12_spare_groups.csv`` is that listing for run R12's final database, and
-``runs/r13_spare_groups.csv`` for run R13's first build, with the same groups, cells and tie cells.
+``runs/r13_spare_groups.csv`` for run R13, the database of release 1.2 (both builds of R13 gave the same listing, and R12's groups, cells and tie cells are the same).
 
 A change in metal goes through ``make eco-metal ECO_CHANGE=FILE``. The change file calls ``eco_spare``,
 which takes the nearest free spare of a function and frees its inputs from their tie nets, and

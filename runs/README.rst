@@ -168,14 +168,14 @@ One row for each run that decided something, and a record of each beside this ta
      - 56.7%
    * - R13
      - commit ``bd1cbf5`` (flow), RTL of R9; R12 with decap kept out of the SRAM pin bands and taken out beside failing antenna pins
-     - first build from R12's global route to the GDS (lost with its machine); second build from an empty build folder, unfinished; recorded sign-off of slack, power, placement, routing, constraints and exceptions on the first
-     - not counted
+     - first build from R12's global route to the GDS (lost with its machine); second build, the database of release 1.2, from an empty build folder to the GDS in 3 h 44 min, then ``make signoff`` and ``signoff run --release``
+     - 52,235
      - 0.059
      - 0
      - 0.051 (met)
      - 0
-     - router 0, the flow's antenna check 0 nets; sign-off DRC, LVS and antenna not run
-     - not counted
+     - router 0, ``antenna`` passes; DRC 0, LVS 26 of 26
+     - 56.7%
 
 Function runs:
 
@@ -278,3 +278,19 @@ Function runs:
      - ``bd1cbf5``
      - ``signoff run --only drc`` on run R12's GDS (29,489 decap cells placed before detailed routing)
      - PASS, 3 of 3 items, 5,786 s; 817 ``Pad.fR`` markers inside the pads' black boxes noted and not counted, as in R11, and no marker outside them
+   * - N5
+     - ``bd1cbf5``
+     - ``make netsims-final`` on run R13's final netlist (inside ``make own-checks``)
+     - scan 17 of 17 (4 chains of 1,163 to 1,164 flops, 17 lockup latches, the 146 spare flops off the chains), and the chain cut at flop 600 of chain 2 fails on that chain only; BIST 48 of 48 rules over eight cases, a stuck cell in each macro flagged in its own bit, 5,131 cycles from the pad and 5,133 from the register; the bad cases fail where they should
+   * - P5
+     - ``bd1cbf5``
+     - ``make measure-power`` on run R13's final database
+     - virus 49.50 mW, workload 46.33 mW of standard cells (ratio 0.936)
+   * - H3
+     - ``bd1cbf5``
+     - ``make handoff`` on run R13's final database
+     - every view written and checked (``build/handoff/MANIFEST``): GDS, LEF, Liberty by corner (clock to ``vout_data[0]`` at 10 pF 9.711, 5.989 and 4.061 ns at slow, typical and fast), netlists with and without supplies (80,646 cells: 80,575 standard cells, of them 28,340 decap, 65 pads, 6 SRAMs), SPEF by corner, SDC by mode, and the virus SAIF simulated again on the R13 netlist
+   * - E2
+     - ``bd1cbf5``
+     - metal-only ECO trial on run R13's final database, release 1.2 (``runs/r13_eco_trial.rst``)
+     - ``spare_g70_inv_0`` and ``spare_g70_inv_1`` behind ``adc_lost``, 4 nets routed again; ``frozen`` (base layers, pins, outline), ``routing``, ``antenna``, ``lvs`` (26 of 26) and ``slack`` (60 of 60) pass; ``drc`` not finished at first record

@@ -1,8 +1,9 @@
-E1: metal-only ECO trial on release 1.2
-=======================================
+E1: metal-only ECO trial on run R12
+===================================
 
-The trial runs ``make eco-metal`` with ``eco/trial_inverters.tcl`` on run R12's final database, the
-database of release 1.2. The change puts two spare inverters in series behind the ``adc_lost`` status flag
+The trial runs ``make eco-metal`` with ``eco/trial_inverters.tcl`` on run R12's final database, then
+the candidate for release 1.2 (R12 failed sign-off, and release 1.2 is run R13's database; its trial is
+``runs/r13_eco_trial.rst``). The change puts two spare inverters in series behind the ``adc_lost`` status flag
 of the ADC FIFO, between the flag's register and its loads (the STATUS read multiplexer, the free-running
 output timing and the next flop of its scan chain). The pair keeps the function, so the ``rtl`` check would
 hold without an RTL change. The flag changes only when the ADC clock stops or returns.
