@@ -8,7 +8,7 @@ The picture is the final database of run R13: the four line-delay SRAMs in the n
 
 ## Release 1.2
 
-Release 1.2 is the commit on `main` titled 'Release 1.2', dated 2026-12-22. Its database is that of run R13 (flow of commit `bd1cbf5`; the commits after it change only records and documents). R13 was built from an empty build folder, from synthesis to the GDS, in 3 hours 44 minutes at the pinned thread count (`THREADS` = 8). On that database `make signoff` gave **SIGNOFF PASS** for `vdec_chip` in the modes `func`, `shift` and `bist` at the slow, typical and fast corners, with every one of the project's own checks passing (11 of 11), and `signoff run --release` also gave SIGNOFF PASS (`runs/r13_decap_fixes.rst`).
+Release 1.2 is commit `94c2df9` on `main`, dated 2026-12-22. Its database is that of run R13 (flow of commit `bd1cbf5`; the commits after it change only records and documents). R13 was built from an empty build folder, from synthesis to the GDS, in 3 hours 44 minutes at the pinned thread count (`THREADS` = 8). On that database `make signoff` gave **SIGNOFF PASS** for `vdec_chip` in the modes `func`, `shift` and `bist` at the slow, typical and fast corners, with every one of the project's own checks passing (11 of 11), and `signoff run --release` also gave SIGNOFF PASS (`runs/r13_decap_fixes.rst`).
 
 Against release 1.1 it changes the base layers and nothing of the function: 73 groups of spare cells (1,022 spares and 365 tie cells, named `spare_g<group>_<function>_<n>`, listed in `runs/r13_spare_groups.csv`), so that every register lies within 150 um of a group, and 28,340 decap cells (0.943 nF) placed before detailed routing, first where the supply drops most. The RTL, the outline, the pinout and every target are release 1.1's. A metal-only ECO stage, `make eco-metal`, rewires the spares on the released database; its trial on release 1.2, two spare inverters in series behind a status flag (`runs/r13_eco_trial.rst`), passes the command's `frozen` check on the base layers, pins and outline, and `routing`, `antenna`, `lvs` and `slack` in every mode and corner; its `drc` check had not finished when this release was cut.
 
