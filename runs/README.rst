@@ -293,4 +293,4 @@ Function runs:
    * - E2
      - ``bd1cbf5``
      - metal-only ECO trial on run R13's final database, release 1.2 (``runs/r13_eco_trial.rst``)
-     - ``spare_g70_inv_0`` and ``spare_g70_inv_1`` behind ``adc_lost``, 4 nets routed again; ``frozen`` (base layers, pins, outline), ``routing``, ``antenna``, ``lvs`` (26 of 26) and ``slack`` (60 of 60) pass; ``drc`` not finished at first record
+     - ``spare_g70_inv_0`` and ``spare_g70_inv_1`` behind ``adc_lost``, 4 nets routed again; ``frozen`` (base layers, pins, outline), ``routing``, ``antenna``, ``lvs`` (26 of 26), ``slack`` (60 of 60) and ``drc`` pass (7 of 7, ``SIGNOFF PARTIAL`` as for any ``--only`` run); cells added, removed, resized and moved 0, nets rerouted 7

@@ -43,7 +43,8 @@ with ``-D build=build/eco_metal -j 4 --only lock,frozen,routing,antenna,lvs,drc,
    * - check
      - result
    * - ``frozen``
-     - pass, 3 of 3: ``base_layers``, ``pins`` and ``outline``
+     - pass, 3 of 3: ``base_layers``, ``pins`` and ``outline`` with 0 changes each; cells added, removed,
+       resized and moved 0; nets rerouted 7 (the 4 touched nets and 3 that the router moved)
    * - ``routing``
      - pass, 6 of 6 (0 router violations)
    * - ``antenna``
@@ -56,10 +57,15 @@ with ``-D build=build/eco_metal -j 4 --only lock,frozen,routing,antenna,lvs,drc,
    * - ``lvs``
      - pass, 26 of 26 (in 2,076 s)
    * - ``drc``
-     - not finished when this record was first written (the kit's deck, extra rules and density on the
-       trial's GDS)
+     - pass, 3 of 3 (the kit's deck, its extra rules and density on the trial's GDS, in 6,330 s; 817
+       ``Pad.fR`` markers inside the pads' black boxes noted and not counted, as on the release database)
    * - ``lock``
      - pass
+
+The run ended ``SIGNOFF PARTIAL vdec_chip (not signed off): 7 passed``, as any ``--only`` run does: every
+check that the trial asks for passed. The stage therefore holds the base layers, pins and outline of
+release 1.2, and its GDS is clean in DRC and LVS. Against E1 on R12, the stage now ran as one command, and
+the start database has no antenna fault of its own.
 
 Not run or not checked
 ----------------------

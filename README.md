@@ -10,7 +10,7 @@ The picture is the final database of run R13: the four line-delay SRAMs in the n
 
 Release 1.2 is commit `94c2df9` on `main`, dated 2026-12-22. Its database is that of run R13 (flow of commit `bd1cbf5`; the commits after it change only records and documents). R13 was built from an empty build folder, from synthesis to the GDS, in 3 hours 44 minutes at the pinned thread count (`THREADS` = 8). On that database `make signoff` gave **SIGNOFF PASS** for `vdec_chip` in the modes `func`, `shift` and `bist` at the slow, typical and fast corners, with every one of the project's own checks passing (11 of 11), and `signoff run --release` also gave SIGNOFF PASS (`runs/r13_decap_fixes.rst`).
 
-Against release 1.1 it changes the base layers and nothing of the function: 73 groups of spare cells (1,022 spares and 365 tie cells, named `spare_g<group>_<function>_<n>`, listed in `runs/r13_spare_groups.csv`), so that every register lies within 150 um of a group, and 28,340 decap cells (0.943 nF) placed before detailed routing, first where the supply drops most. The RTL, the outline, the pinout and every target are release 1.1's. A metal-only ECO stage, `make eco-metal`, rewires the spares on the released database; its trial on release 1.2, two spare inverters in series behind a status flag (`runs/r13_eco_trial.rst`), passes the command's `frozen` check on the base layers, pins and outline, and `routing`, `antenna`, `lvs` and `slack` in every mode and corner; its `drc` check had not finished when this release was cut.
+Against release 1.1 it changes the base layers and nothing of the function: 73 groups of spare cells (1,022 spares and 365 tie cells, named `spare_g<group>_<function>_<n>`, listed in `runs/r13_spare_groups.csv`), so that every register lies within 150 um of a group, and 28,340 decap cells (0.943 nF) placed before detailed routing, first where the supply drops most. The RTL, the outline, the pinout and every target are release 1.1's. A metal-only ECO stage, `make eco-metal`, rewires the spares on the released database; its trial on release 1.2, two spare inverters in series behind a status flag (`runs/r13_eco_trial.rst`), passes the command's `frozen` check on the base layers, pins and outline (0 cells added, removed, resized or moved; 7 nets rerouted), and `routing`, `antenna`, `lvs`, `drc` and `slack` in every mode and corner. Its DRC result came after the release commit, and the commit after it records it.
 
 Release 1.1 is commit `eed588d` (run R11, flow of commit `0b80521`) and release 1.0 is commit `123199c` (run R10, flow of commit `01cc74d`); each was signed off by `make signoff` and `signoff run --release`, and each keeps its own sign-off record in `runs/signoff.csv` at its commit. Releases are named by their commit on `main` alone; the repository carries no tags.
 
@@ -46,7 +46,7 @@ Figures come from run R13 (flow of commit `bd1cbf5`), the database of release 1.
 - The sign-off command is the project's sign-off, and only its `SIGNOFF PASS` counts. The project's own scripts cover what it does not measure (`make own-checks`): scan and BIST simulations on the final netlist, the four-state reset simulation, placed cells and utilization, core-clock skew and insertion, workload against virus power from gate-level activity, and the reach of the spare groups. Each has a bad case that must fail, and all 11 passed on run R13.
 - Static drop maps of the power virus: `runs/r10_ir_before.png` (run R9), `runs/r10_ir_after.png` (run R10, after the top-mesh straps), `runs/r11_ir_after.png` (run R11, release 1.1, before the spares and decap) and `runs/r13_ir_after.png` (run R13, release 1.2, after them), VDD left and VSS right, on one logarithmic scale up to the 24 mV limit, written by `scripts/ir_map.py` from the command's `ir` folder; `scripts/ir_hotspots.py` lists the hot spots. A static analysis sees the decap only through its leakage.
 - Hand-off views: `make handoff` built and checked every view on run R13's database (`runs/README.rst`, run H3).
-- Metal-only ECO: `make eco-metal ECO_CHANGE=FILE` was tried on release 1.2's database with `eco/trial_inverters.tcl` (run E2, `runs/r13_eco_trial.rst`); `frozen`, `routing`, `antenna`, `lvs` and `slack` pass, and its `drc` check had not finished when this release was cut. The trial is not released.
+- Metal-only ECO: `make eco-metal ECO_CHANGE=FILE` was tried on release 1.2's database with `eco/trial_inverters.tcl` (run E2, `runs/r13_eco_trial.rst`); `frozen`, `routing`, `antenna`, `lvs`, `drc` and `slack` pass (7 of 7). The trial is not released.
 - Open: core-clock skew is 0.523 ns against the 0.6 ns limit, since the smaller leaves vary more with their load. The setup margin at the slow corner fell from 0.234 ns (R11) to 0.059 ns; R13 entered the extracted rounds 0.12 ns worse than R11, and the cause was not traced. The virus draws only 6.8% more standard-cell power than the workload, since most of it is the clock and the flops' clock pins.
 
 ## Layout of the repository
