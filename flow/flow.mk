@@ -24,11 +24,12 @@ FLOW_COMMON := flow/setup.tcl flow/reports.tcl flow/wire_rc.tcl
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs and settings changes, so a stage reruns on new
-# content and never on a new date alone.
+# content and never on a new date alone. Each make writes its hash to a file named by its shell's process
+# number and renames it into place, so two makes in one build folder never share a half-written stamp.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ echo '$(1)'; sha256sum $(2); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@tmp=$@.new.$$$$; { echo '$(1)'; sha256sum $(2); } | sha256sum > $$tmp; \
+	  if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; fi
 endef
 
 $(FLOW_BUILD)/synth.stamp: FORCE

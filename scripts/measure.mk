@@ -1,5 +1,5 @@
 .PHONY: measure-clock measure-clock-bad measure-size measure-size-bad measure-power measure-power-bad virus-activity \
-  spare-groups spare-groups-bad
+  spare-groups spare-groups-bad sram-reads
 
 MEASURE_BUILD := build/measure
 MEASURE_DB ?= build/vdec_chip/5_cts.odb
@@ -113,3 +113,16 @@ spare-groups-bad:
 	$(MEASURE_LINES) $(MEASURE_BUILD)/spare_groups_bad.log; \
 	test $$status -ne 0 && grep -q '^FAIL register .* from the nearest spare group' $(MEASURE_BUILD)/spare_groups_bad.log
 	@echo "spare-groups-bad: a register out of a 50 um reach is reported"
+
+# SRAM READ PATHS
+# A report for tracing the read paths of the six SRAMs through the flow's stages (runs/r13_setup_trace.rst),
+# not a check. SRAM_READS_SPEF names the parasitics, CORNER standing for slow; empty, the placement estimate.
+SRAM_READS_DB ?= build/vdec_chip/6_final.odb
+SRAM_READS_SPEF ?= build/vdec_chip/6_final_CORNER.spef
+sram-reads:
+	@mkdir -p $(MEASURE_BUILD)
+	@CORNERS=slow SRAM_READS_DB=$(SRAM_READS_DB) SRAM_READS_SPEF=$(SRAM_READS_SPEF) $(MEASURE_RUN) scripts/sram_reads.tcl \
+	  > $(MEASURE_BUILD)/sram_reads.log 2>&1; \
+	status=$$?; \
+	grep -E '^(sram_reads|Error|\[ERROR)' $(MEASURE_BUILD)/sram_reads.log; \
+	exit $$status
