@@ -314,6 +314,12 @@ balance them by hand. The median clock arrival over all registers is taken as th
 With ``-no_insertion_delay`` the SRAMs come out right, but the gated branches then end up to 1.4 ns late,
 which breaks the insertion limit.
 
+The chain needs free rows at the SRAM's pin edge. In run R13 spare group ``g35`` holds the rows in front of
+``u_chd1``'s ``A_CLK``, and the spares are locked before the tree. Legalization therefore spread that
+chain to 34 to 51 um from the pin, against 25 to 33 um in run R11, and ``u_chd1``'s clock arrives 0.108 ns
+later on the extracted layout. Every read of that SRAM starts later, and its read into ``dout[30]`` is the
+chip's worst setup path at the slow corner (``runs/r13_setup_trace.rst``).
+
 Skew and insertion delay are measured from the timer's arrivals at every sink, the six SRAMs' clock pins
 included, from the ``core_clk`` pin. ``report_clock_skew`` is not used. The limits are 0.6 ns of skew over
 every ``core_clk`` sink and 3.5 ns of insertion.
@@ -431,7 +437,10 @@ Flow
 ----
 
 The flow is plain OpenROAD Tcl in ``flow/``, driven by ``flow/flow.mk``. A stage reruns when the content of
-its inputs or settings changes, since each depends on a stamp that holds their hash.
+its inputs or settings changes, since each depends on a stamp that holds their hash. Each make writes a
+stamp through a file named by its own process and renames it into place, so two makes in one build folder
+no longer break each other's stamps. They can still run the same stage at once, so run one make at a time
+in a build folder, or pass ``-o`` for a stage that another make is building.
 
 Synthesis, repair and sign-off read one set of timing views: the platform's standard-cell Liberty (revision
 0.1.3; the kit's own copy is a later revision) and the kit's pad and SRAM Liberty. The platform's copy of

@@ -294,3 +294,11 @@ Function runs:
      - ``bd1cbf5``
      - metal-only ECO trial on run R13's final database, release 1.2 (``runs/r13_eco_trial.rst``)
      - ``spare_g70_inv_0`` and ``spare_g70_inv_1`` behind ``adc_lost``, 4 nets routed again; ``frozen`` (base layers, pins, outline), ``routing``, ``antenna``, ``lvs`` (26 of 26), ``slack`` (60 of 60) and ``drc`` pass (7 of 7, ``SIGNOFF PARTIAL`` as for any ``--only`` run); cells added, removed, resized and moved 0, nets rerouted 7
+   * - T1
+     - ``eed588d`` (build), ``fbda4e1`` (report)
+     - release 1.1 built again from an empty build folder through the extracted slow round, and ``make sram-reads`` on its stages and R13's (``runs/r13_setup_trace.rst``)
+     - extracted slow timing before the round -0.349 ns, as in R11's record; spare group ``g35`` in front of ``u_chd1``'s ``A_CLK`` spreads its delay chain (wire 289 um in R11, 545 um in R13) and the clock arrives 0.108 ns later; both slow rounds put ``sg13g2_buf_1`` on long read nets; ``buf_4`` in their place, in the timer only, gives 0.255 ns on the worst read and 0.120 ns for the chip
+   * - C4
+     - ``fbda4e1``
+     - ``.ci/run`` in a clean clone with an empty build folder, after the stamp change in ``flow/flow.mk``
+     - 7 steps passed in 32 minutes, beside T1; no stamp's temporary file left behind. Before the change, 240 makes of one stamp run eight at a time (a scratch makefile, not committed) failed 210 times on the shared ``.new`` file; after it, 0

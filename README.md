@@ -12,6 +12,8 @@ Release 1.2 is commit `94c2df9` on `main`, dated 2026-12-22. Its database is tha
 
 Against release 1.1 it changes the base layers and nothing of the function: 73 groups of spare cells (1,022 spares and 365 tie cells, named `spare_g<group>_<function>_<n>`, listed in `runs/r13_spare_groups.csv`), so that every register lies within 150 um of a group, and 28,340 decap cells (0.943 nF) placed before detailed routing, first where the supply drops most. The RTL, the outline, the pinout and every target are release 1.1's. A metal-only ECO stage, `make eco-metal`, rewires the spares on the released database; its trial on release 1.2, two spare inverters in series behind a status flag (`runs/r13_eco_trial.rst`), passes the command's `frozen` check on the base layers, pins and outline (0 cells added, removed, resized or moved; 7 nets rerouted), and `routing`, `antenna`, `lvs`, `drc` and `slack` in every mode and corner. Its DRC result came after the release commit, and the commit after it records it.
 
+Later commits on `main` do two things. They write the stage stamps of `flow/flow.mk` through a file of each make's own, so that two makes in one build folder do not break each other's stamps. They also add `make sram-reads` and the trace of R13's setup margin (run T1). Neither changes a result of the flow. The GDS stage's stamp hashes `flow/flow.mk`, so a build folder of release 1.2 writes its GDS once more.
+
 Release 1.1 is commit `eed588d` (run R11, flow of commit `0b80521`) and release 1.0 is commit `123199c` (run R10, flow of commit `01cc74d`); each was signed off by `make signoff` and `signoff run --release`, and each keeps its own sign-off record in `runs/signoff.csv` at its commit. Releases are named by their commit on `main` alone; the repository carries no tags.
 
 ## Targets and results
@@ -47,7 +49,8 @@ Figures come from run R13 (flow of commit `bd1cbf5`), the database of release 1.
 - Static drop maps of the power virus: `runs/r10_ir_before.png` (run R9), `runs/r10_ir_after.png` (run R10, after the top-mesh straps), `runs/r11_ir_after.png` (run R11, release 1.1, before the spares and decap) and `runs/r13_ir_after.png` (run R13, release 1.2, after them), VDD left and VSS right, on one logarithmic scale up to the 24 mV limit, written by `scripts/ir_map.py` from the command's `ir` folder; `scripts/ir_hotspots.py` lists the hot spots. A static analysis sees the decap only through its leakage.
 - Hand-off views: `make handoff` built and checked every view on run R13's database (`runs/README.rst`, run H3).
 - Metal-only ECO: `make eco-metal ECO_CHANGE=FILE` was tried on release 1.2's database with `eco/trial_inverters.tcl` (run E2, `runs/r13_eco_trial.rst`); `frozen`, `routing`, `antenna`, `lvs`, `drc` and `slack` pass (7 of 7). The trial is not released.
-- Open: core-clock skew is 0.523 ns against the 0.6 ns limit, since the smaller leaves vary more with their load. The setup margin at the slow corner fell from 0.234 ns (R11) to 0.059 ns; R13 entered the extracted rounds 0.12 ns worse than R11, and the cause was not traced. The virus draws only 6.8% more standard-cell power than the workload, since most of it is the clock and the flops' clock pins.
+- `make sram-reads` reports the six SRAMs' read paths on any stage: the clock arrival, the worst read slack, the cells between each `A_DOUT` pin and its register, the register's distance from the pin and the pin's load. It is a report for tracing, not a check.
+- Open: core-clock skew is 0.523 ns against the 0.6 ns limit, since the smaller leaves vary more with their load. The setup margin at the slow corner fell from 0.234 ns (R11) to 0.059 ns. Run T1 traced the cause on the worst path, `u_chd1`'s SRAM read (`runs/r13_setup_trace.rst`). Spare group `g35` holds the rows in front of `u_chd1`'s clock pin, so that SRAM's clock-balancing chain spread out and its clock arrives 0.108 ns later on the extracted layout. As in R11, the extracted slow round then puts `sg13g2_buf_1` wire buffers on read nets whose registers sit up to 240 um from the pin. In the timer alone, `sg13g2_buf_4` in their place gives the worst read path 0.255 ns and the chip 0.120 ns. Neither fix is in the release. The virus draws only 6.8% more standard-cell power than the workload, since most of it is the clock and the flops' clock pins.
 
 ## Layout of the repository
 
