@@ -24,6 +24,7 @@ mutants:
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/mutants
 
 include flow/flow.mk
+include flow/base.mk
 include flow/eco_metal.mk
 include scripts/fourstate.mk
 include scripts/netlist_sims.mk
