@@ -252,7 +252,7 @@ Registers are 16 bits. Unlisted addresses read 0 and ignore writes. Reserved bit
      - ``CTRL``
      - RW
      - 0000
-     - bit 0 ``dp_reset``, bit 1 ``adc_reset``, bit 2 ``bist_start`` (write 1 to start, reads 0)
+     - bit 0 ``dp_reset``, bit 1 ``adc_reset``, bit 2 ``bist_start`` (write 1 to start, reads 0), bit 3 ``gap_clear`` (write 1 to clear ``STATUS.adc_gap``, reads 0)
    * - 02
      - ``LOOP``
      - RW
@@ -267,7 +267,7 @@ Registers are 16 bits. Unlisted addresses read 0 and ignore writes. Reserved bit
      - ``STATUS``
      - R
      - 
-     - bit 0 ``h_locked``, bit 1 ``c_locked``, bit 2 ``adc_lost``, bit 3 ``bist_busy``, bit 4 ``bist_done``, bit 5 ``bist_fail``
+     - bit 0 ``h_locked``, bit 1 ``c_locked``, bit 2 ``adc_lost``, bit 3 ``bist_busy``, bit 4 ``bist_done``, bit 5 ``bist_fail``, bit 6 ``adc_gap`` (sticky, see ADC sample gaps)
    * - 05
      - ``BIST``
      - R
@@ -420,6 +420,47 @@ Resets
 The loops keep their written state across ``ctrl.dp_reset``, so a host can write the states, release the reset and find the decoder locked on the first lines.
 
 Samples that stop inside a line, because of ``ctrl.adc_reset`` or a pause of ``adc_clk`` shorter than the 64 cycles of the clock monitor, leave the output line in progress with wrong pixels from about that point on. Its timing codes stay correct, and the lines after it are correct.
+
+ADC sample gaps
+---------------
+
+``STATUS.adc_gap`` tells the host that the sample stream paused, so that it can count and conceal the damaged lines. It catches the pauses that are too short for ``STATUS.adc_lost``. The monitor watches the samples that the FIFO hands to the core, one in each core cycle in which the synchronized write pointer has moved.
+
+The bound comes from the clocks. ``adc_clk`` is 100 MHz and ``core_clk`` 120 MHz, each within 100 ppm, so writes are ``r`` = 1.1998 to 1.2002 core cycles apart. A write is seen at the first core edge after it, or one edge later when its Gray bit resolves late in the first synchronizer stage. Only a write within the synchronizer's window of an edge can resolve late, and for a fractional ``r`` its neighbours then lie far from an edge. Two writes ``d`` core cycles apart are therefore seen ``floor(d)`` or ``ceil(d)`` cycles apart. The unbroken stream leaves at most one empty cycle between samples, and this holds for any ratio strictly between 1 and 2 (ADC clocks from 60 to 120 MHz).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``adc_clk`` edges missing
+     - write spacing (core cycles)
+     - empty cycles between samples
+     - ``adc_gap``
+   * - 0 (unbroken stream)
+     - 1.2
+     - 0 or 1
+     - never set
+   * - 1
+     - 2.4
+     - 1 or 2
+     - set in 40% of phases
+   * - 2
+     - 3.6
+     - 2 or 3
+     - set
+   * - 54 or more
+     - 66 or more
+     - 65 or more
+     - set, and ``adc_lost`` is set
+
+Rules:
+
+- The flag is set on the second core cycle in a row without a sample. It is set within three core cycles of the pause.
+- It stays set until ``rst_n`` or a write of 1 to ``CTRL`` bit 3. That write also writes ``CTRL`` bits 0 and 1, so the host writes them at their current values.
+- A gap in the cycle in which the clear is applied sets the flag again. While a pause lasts, every cycle without a sample is a new gap, so a clear during a pause or a loss of the clock leaves the flag set.
+- The monitor rests while ``ctrl.adc_reset``, ``ctrl.dp_reset`` or a BIST run holds the FIFO or the datapath, and after ``rst_n`` or any of them until the first sample is read. A pause that begins in that time is not flagged. ``ctrl.adc_reset`` neither sets nor clears the flag.
+- A pause of 64 or more core cycles sets both flags. ``adc_lost`` clears itself when the clock returns, and ``adc_gap`` stays set.
+
+The ADC converts on its clock, so one missing edge is one missing sample. Every later sample of the line then stands one ADC period late against the resampler's step, and the rest of the line moves by 0.74 grid samples. One missing edge is therefore the shortest pause that damages video. In blanking it moves the next sync edge against the line lock. The flag catches it only when the missing write falls where the spacing reads 3 cycles, in about 40% of phases, and catches every pause of two or more missing edges.
 
 Requests that meet
 ------------------

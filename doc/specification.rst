@@ -16,7 +16,7 @@ Every stage accepts a sample in any core cycle and never stalls, so each unit is
    * - unit
      - function
    * - ``adc_capture``, ``adc_fifo``
-     - capture on ``adc_clk`` beside the ADC pads, 8-deep Gray-pointer FIFO into ``core_clk``, ADC clock monitor
+     - capture on ``adc_clk`` beside the ADC pads, 8-deep Gray-pointer FIFO into ``core_clk``, ADC clock monitor, sample gap monitor
    * - ``resampler``
      - 8 taps, 16 phases, constant 12-bit coefficients, one output per grid sample
    * - ``video_timing``
@@ -266,3 +266,5 @@ Changes after the freeze:
      - Setup at the slow corner missed by 0.510 ns from ``s1_pick`` to ``s2_lower_diff`` in run R8, where the negation's 11-bit increment was the last part of the path.
    * - The comb's stage 1 select registers (``s1_slot``, ``s1_pick``, ``s1_back_pick``, ``s1_back_saved``, ``s1_pair_pick``) are marked ``keep`` and the synthesis script keeps every register so marked.
      - Synthesis merged 13 of them into others with equal next states, so 112 registers of stage 2 read other registers than the RTL's (sign-off ``rtl`` check of run R8), and the fanout they were meant to share fell on one register a bit.
+   * - ``adc_fifo`` watches the samples that it hands to the core and flags the second empty cycle in a row (``gap_armed``, ``gap_empty``). ``reg_file`` keeps the flag as the sticky ``STATUS.adc_gap`` and clears it on a write of 1 to ``CTRL`` bit 3. Release 1.3 makes it on release 1.2's spare cells as a metal-only change.
+     - A pause of ``adc_clk`` shorter than the 64 cycles of the clock monitor damages the line in progress, and release 1.2 gave the host no sign of it (*Hastingsite-VDEC interface*, ADC sample gaps). A DVR host needs the event to count and conceal such lines.

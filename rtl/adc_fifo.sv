@@ -11,7 +11,8 @@ module adc_fifo (
   input  logic       rd_clear,
   output logic       rd_valid,
   output logic [9:0] rd_data,
-  output logic       adc_lost
+  output logic       adc_lost,
+  output logic       gap_event
 );
 
   localparam int LOST_CYCLES   = 64;
@@ -162,5 +163,24 @@ module adc_fifo (
       end
     end
   end
+
+  // SAMPLE GAP MONITOR
+  // The unbroken stream never leaves two cycles in a row without a sample while the core clock is between
+  // one and two times the ADC clock, so a second empty cycle marks a pause. The monitor rests during a
+  // reset or clear of the read side and until the first sample after it.
+  logic gap_armed;
+  logic gap_empty;
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      gap_armed <= 1'b0;
+      gap_empty <= 1'b0;
+    end else begin
+      gap_armed <= ~(rd_reset | rd_clear) & (gap_armed | rd_valid);
+      gap_empty <= ~(rd_reset | rd_clear) & gap_armed & ~rd_valid;
+    end
+  end
+
+  assign gap_event = gap_empty & ~rd_valid;
 
 endmodule

@@ -33,6 +33,7 @@ module reg_file #(
   input  logic        h_locked,
   input  logic        c_locked,
   input  logic        adc_lost,
+  input  logic        adc_gap_event,
   input  logic        bist_busy,
   input  logic        bist_done,
   input  logic        bist_fail,
@@ -161,6 +162,21 @@ module reg_file #(
     end
   end
 
+  // SAMPLE GAP FLAG
+  // A gap in the cycle of the clear sets the flag again, so no event is lost.
+  logic adc_gap;
+  logic gap_clear;
+
+  assign gap_clear = reg_wr_en && (reg_wr_addr == REG_CTRL) && reg_wr_data[3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      adc_gap <= 1'b0;
+    end else begin
+      adc_gap <= adc_gap_event | (adc_gap & ~gap_clear);
+    end
+  end
+
   // READ REQUESTS
   logic       rd_toggle_sync;
   logic       rd_toggle_seen;
@@ -205,7 +221,7 @@ module reg_file #(
       REG_CTRL:        read_value = {14'd0, adc_reset, dp_reset};
       REG_LOOP:        read_value = {12'd0, comb_adapt, eq_adapt, cloop_en, hloop_en};
       REG_FORMAT:      read_value = {13'd0, format_q};
-      REG_STATUS:      read_value = {10'd0, bist_fail, bist_done, bist_busy, adc_lost, c_locked, h_locked};
+      REG_STATUS:      read_value = {9'd0, adc_gap, bist_fail, bist_done, bist_busy, adc_lost, c_locked, h_locked};
       REG_BIST:        read_value = {10'd0, bist_fail_map};
       REG_LINES:       read_value = lines_out;
       REG_VLINE:       read_value = {5'd0, vline};

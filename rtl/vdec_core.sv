@@ -119,6 +119,7 @@ module vdec_core #(
   logic        h_locked;
   logic        c_locked;
   logic        adc_lost;
+  logic        adc_gap_event;
   logic        bist_busy;
   logic        bist_done;
   logic        bist_fail;
@@ -169,6 +170,7 @@ module vdec_core #(
     .h_locked       (h_locked),
     .c_locked       (c_locked),
     .adc_lost       (adc_lost),
+    .adc_gap_event  (adc_gap_event),
     .bist_busy      (bist_busy),
     .bist_done      (bist_done),
     .bist_fail      (bist_fail),
@@ -215,7 +217,8 @@ module vdec_core #(
     .rd_clear   (dp_clear),
     .rd_valid   (adc_valid),
     .rd_data    (adc_sample),
-    .adc_lost   (adc_lost)
+    .adc_lost   (adc_lost),
+    .gap_event  (adc_gap_event)
   );
 
   // RESAMPLER AND LINE LOCK
