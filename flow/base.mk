@@ -7,7 +7,7 @@ BASE_SOURCE := build/base
 BASE_BUILD := $(BASE_SOURCE)/build/vdec_chip
 BASE_DIGESTS := runs/r13_final.sha256
 
-.PHONY: base base-place base-digest
+.PHONY: base base-place base-digest base-flow
 
 # git archive gives every file the commit's date, so a fresh extraction leaves the stages built from an
 # earlier one up to date.
@@ -20,13 +20,11 @@ $(BASE_SOURCE)/release.commit:
 	rm -rf $(BASE_SOURCE).new
 	echo $(BASE_COMMIT) > $@
 
-$(BASE_BUILD)/6_final.odb $(BASE_BUILD)/6_final.gds: base-flow
-	@:
-
+# The ECO needs the database alone, so the base stops before the GDS and the timing reports.
 .PHONY: base-flow
 base-flow: $(BASE_SOURCE)/release.commit
 	test "$$(cat $<)" = $(BASE_COMMIT)
-	$(MAKE) -C $(BASE_SOURCE) final THREADS=8
+	$(MAKE) -C $(BASE_SOURCE) build/vdec_chip/6_final.def THREADS=8
 
 base-place: $(BASE_SOURCE)/release.commit
 	$(MAKE) -C $(BASE_SOURCE) place THREADS=8

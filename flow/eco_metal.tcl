@@ -83,6 +83,19 @@ proc spare_is_free {inst} {
   return [expr {[lsearch -exact $::used_spares [$inst getName]] < 0}]
 }
 
+proc take_spare {inst} {
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 0
+      touch [$iterm getNet]
+      dict set ::spare_ties "[$inst getName] [[$iterm getMTerm] getName]" [[$iterm getNet] getName]
+      $iterm disconnect
+    }
+  }
+  lappend ::used_spares [$inst getName]
+}
+
 proc eco_spare {function inst_name pin} {
   set box [[eco_iterm $inst_name $pin] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -103,18 +116,109 @@ proc eco_spare {function inst_name pin} {
   if {$best eq "NULL"} {
     error "eco_metal: no free spare $function"
   }
-  $best setDoNotTouch 0
-  foreach iterm [$best getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      [$iterm getNet] setDoNotTouch 0
-      touch [$iterm getNet]
-      dict set ::spare_ties "[$best getName] [[$iterm getMTerm] getName]" [[$iterm getNet] getName]
-      $iterm disconnect
-    }
-  }
-  lappend ::used_spares [$best getName]
+  take_spare $best
   puts [format "ECO: spare %s for %s/%s, %.1f um away" [$best getName] $inst_name $pin [expr {$best_distance / 1000.0}]]
   return [$best getName]
+}
+
+# A spare named in the change file
+proc eco_take {name} {
+  set inst [eco_inst $name]
+  if {![string match spare_* $name] || ![spare_is_free $inst]} {
+    error "eco_metal: $name is not a free spare"
+  }
+  take_spare $inst
+  return $name
+}
+
+# NETS WITHIN REACH
+# A new load joins the net of the source's buffer tree that passes nearest to it and still has room under
+# Liberty's fanout limit of 8.
+set fanout_limit 8
+
+proc net_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc net_distance {net x y} {
+  set best 1e18
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] pin_x pin_y
+    set best [expr {min($best, abs($pin_x - $x) + abs($pin_y - $y))}]
+  }
+  return $best
+}
+
+proc nearest_net {nets inst_name what} {
+  lassign [[eco_inst $inst_name] getLocation] x y
+  set best NULL
+  set best_distance 1e18
+  foreach net $nets {
+    if {[net_loads $net] >= $::fanout_limit} {
+      continue
+    }
+    set distance [net_distance $net $x $y]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "eco_metal: no net of $what with room for $inst_name"
+  }
+  puts [format "ECO: %s for %s from %s (%d loads), %.1f um away" $what $inst_name [$best getName] \
+    [net_loads $best] [expr {$best_distance / 1000.0}]]
+  return [$best getName]
+}
+
+proc eco_tap {net_name inst_name} {
+  set net [eco_net $net_name]
+  while {[set driver [net_driver $net]] ne "NULL" && [is_buffer $driver]} {
+    set net [[$driver findITerm A] getNet]
+  }
+  set tree {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend tree $net
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isOutputSignal] && [is_buffer $load]} {
+        lappend queue [[$load findITerm X] getNet]
+      }
+    }
+  }
+  return [nearest_net $tree $inst_name $net_name]
+}
+
+# Leaf nets of the core clock tree
+proc eco_clock_leaf {inst_name} {
+  set leaves {}
+  foreach net [$::block getNets] {
+    if {[string match clknet_leaf_*_core_clk_core_regs [$net getName]]} {
+      lappend leaves $net
+    }
+  }
+  return [nearest_net $leaves $inst_name "core clock leaf"]
 }
 
 # ANTENNA FAULTS OF THE START DATABASE
