@@ -36,18 +36,22 @@ ci:
 	bash scripts/ci.sh
 
 # SIGN-OFF
-# The command and the project's own checks run side by side on the final database, and both are reported,
-# whichever fails first.
-signoff: final
+# A metal-only release is release 1.2's base with the ECO, so the command and the project's own checks judge
+# the ECO's folder, side by side, and both are reported whichever fails first. The netlist of the changed
+# RTL is the command's files.synth. SIGNOFF_FLAGS takes --record for the run that writes runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+signoff: eco-final $(FLOW_BUILD)/1_synth.v
 	@mkdir -p build
-	bash scripts/own_checks.sh > build/own_checks.log 2>&1 & own_checks=$$!; \
-	  signoff run $(CONFIG) -j $(JOBS) --out build/signoff/vdec_chip; status=$$?; \
+	FINAL_DIR=$(ECO_BUILD) bash scripts/own_checks.sh > build/own_checks.log 2>&1 & own_checks=$$!; \
+	  signoff run signoff/vdec_chip_eco.toml -D build=$(ECO_BUILD) -j $(JOBS) $(SIGNOFF_FLAGS) \
+	    --out build/signoff/vdec_chip; status=$$?; \
 	  wait $$own_checks || status=1; \
 	  cat build/own_checks.log; \
 	  exit $$status
 
 own-checks:
-	bash scripts/own_checks.sh
+	FINAL_DIR=$(ECO_BUILD) bash scripts/own_checks.sh
 
 clean:
-	rm -rf build/vdec_chip build/signoff
+	rm -rf build/vdec_chip build/eco_metal build/signoff

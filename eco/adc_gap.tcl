@@ -67,6 +67,8 @@ eco_connect spare_g04_flop_1 Q u_core.u_adc_fifo.gap_empty
 # STICKY FLAG AND ITS READ (u_reg_file)
 # _21197_ is the decode ~(reg_wr_en & reg_wr_addr == REG_CTRL) that bist_start and the CTRL bits share,
 # and _23206_ the read decode rd_addr_q == REG_STATUS of the STATUS bits.
+# reg_wr_data[3] is taken at its register, whose net has one load. Routed again, its fanout net net4028
+# broke the antenna rule at _51415_/B (Metal4, cumulative ratio 219 against 200).
 set read_d [eco_net_of {u_core.u_reg_file.spi_rd_data\[6\]$_DFFE_PN0P_} D]
 
 eco_take spare_g46_flop_0                    ;# adc_gap
@@ -90,7 +92,7 @@ eco_new_net eco_read_6_next
 eco_connect spare_g46_xnor2_0 A _21197_
 eco_connect spare_g46_xnor2_0 Y eco_gap_ctrl_write
 eco_connect spare_g46_nand2_0 A eco_gap_ctrl_write
-eco_connect spare_g46_nand2_0 B [eco_tap {u_core.reg_wr_data\[3\]} spare_g46_nand2_0]
+eco_connect spare_g46_nand2_0 B {u_core.reg_wr_data\[3\]}
 eco_connect spare_g46_nand2_0 Y eco_gap_clear_n
 eco_connect spare_g46_nand2_1 A u_core.u_reg_file.adc_gap
 eco_connect spare_g46_nand2_1 B eco_gap_clear_n

@@ -7,13 +7,14 @@ BASE_SOURCE := build/base
 BASE_BUILD := $(BASE_SOURCE)/build/vdec_chip
 BASE_DIGESTS := runs/r13_final.sha256
 
-.PHONY: base base-place base-digest base-flow
+.PHONY: base base-place base-place-digest base-digest base-flow
 
 # git archive gives every file the commit's date, so a fresh extraction leaves the stages built from an
-# earlier one up to date.
+# earlier one up to date. A shallow checkout fetches the commit first.
 $(BASE_SOURCE)/release.commit:
 	rm -rf $(BASE_SOURCE).new
 	mkdir -p $(BASE_SOURCE).new
+	git cat-file -e $(BASE_COMMIT)^{commit} 2> /dev/null || git fetch --quiet origin $(BASE_COMMIT)
 	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SOURCE).new
 	mkdir -p $(BASE_SOURCE)
 	cp -a $(BASE_SOURCE).new/. $(BASE_SOURCE)/
@@ -27,7 +28,11 @@ base-flow: $(BASE_SOURCE)/release.commit
 	$(MAKE) -C $(BASE_SOURCE) build/vdec_chip/6_final.def THREADS=8
 
 base-place: $(BASE_SOURCE)/release.commit
-	$(MAKE) -C $(BASE_SOURCE) place THREADS=8
+	$(MAKE) -C $(BASE_SOURCE) build/vdec_chip/3_place.odb THREADS=8
+
+# CI rebuilds the base through placement, and its netlist and placement must equal run R13's.
+base-place-digest: base-place
+	cd $(BASE_BUILD) && grep -E ' (1_synth\.v|3_place\.odb)$$' $(CURDIR)/$(BASE_DIGESTS) | sha256sum --check
 
 base-digest: base-flow
 	cd $(BASE_BUILD) && sha256sum --check $(CURDIR)/$(BASE_DIGESTS)

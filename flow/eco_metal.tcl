@@ -272,6 +272,9 @@ foreach name $touched_nets {
   }
 }
 puts "ECO: [llength $used_spares] spares taken, [llength $touched_nets] nets to route again: [join $touched_nets { }]"
+set out [open $build/reports/9_eco_nets.txt w]
+puts $out [join $touched_nets "\n"]
+close $out
 global_route -end_incremental
 
 # DETAILED ROUTE

@@ -47,6 +47,11 @@ step fourstate-bad make fourstate-bad
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make ci-flow
 
+# RELEASE 1.2 BASE THROUGH PLACEMENT
+# A metal-only release starts from release 1.2's database, rebuilt from its commit. Its netlist and placement
+# must equal run R13's.
+step base make base-place-digest
+
 echo "failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -3,9 +3,12 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-final=build/vdec_chip/6_final.odb
-spef=build/vdec_chip/6_final.spef
-corner_spef=build/vdec_chip/6_final_CORNER.spef
+# FINAL_DIR names the folder of the final database, build/eco_metal for a metal-only release.
+final_dir=${FINAL_DIR:-build/vdec_chip}
+final=$final_dir/6_final.odb
+spef=$final_dir/6_final.spef
+corner_spef=$final_dir/6_final_CORNER.spef
+netlist=$final_dir/6_final.v
 for file in $final $spef ${corner_spef/CORNER/slow} ${corner_spef/CORNER/fast}; do
   [ -f "$file" ] || { echo "FAIL missing $file, run make final"; exit 1; }
 done
@@ -27,7 +30,7 @@ check() {
 }
 
 # NETLIST SIMULATIONS
-check netsims-final make -s netsims-final
+check netsims-final make -s netsims-final NETSIM_FINAL=$netlist
 check fourstate make -s fourstate
 check fourstate-bad make -s fourstate-bad
 
@@ -36,8 +39,8 @@ check measure-size make -s measure-size MEASURE_DB=$final
 check measure-size-bad make -s measure-size-bad MEASURE_DB=$final
 check measure-clock make -s measure-clock MEASURE_DB=$final MEASURE_SPEF=$corner_spef
 check measure-clock-bad make -s measure-clock-bad MEASURE_DB=$final
-check measure-power make -s measure-power MEASURE_DB=$final MEASURE_SPEF=$spef
-check measure-power-bad make -s measure-power-bad MEASURE_DB=$final MEASURE_SPEF=$spef
+check measure-power make -s measure-power MEASURE_DB=$final MEASURE_SPEF=$spef POWER_NETLIST=$netlist
+check measure-power-bad make -s measure-power-bad MEASURE_DB=$final MEASURE_SPEF=$spef POWER_NETLIST=$netlist
 check spare-groups make -s spare-groups MEASURE_DB=$final
 check spare-groups-bad make -s spare-groups-bad MEASURE_DB=$final
 
