@@ -1,24 +1,23 @@
 # ECO PATHS AND WIRES
-# Reports what a metal-only change added: for each of its spares, the worst setup and hold slack of the
-# paths through it in one corner and mode, and the routed length of every net that it touched. It is a
-# report, not a check, and fails only when it cannot read its inputs.
+# Reports, for each spare that a metal-only change put to use, the worst setup and hold slack of the paths
+# through it in one corner and mode. It is a report, not a check, and fails only when it cannot read its
+# inputs.
 #   ECO_DB     the ECO's final database
 #   ECO_SPEF   its parasitics, CORNER standing for the session's corner
 #   ECO_SDC    constraints (default constraints/vdec_chip_func.sdc)
-#   ECO_NETS   the file of nets that the ECO stage routed again
 source $::env(FLOW_DIR)/setup.tcl
 
 if {[llength $corners] != 1} {
   error "eco_paths: load exactly one corner, not '$corners'"
 }
 set corner [lindex $corners 0]
-foreach name {ECO_DB ECO_SPEF ECO_NETS} {
+foreach name {ECO_DB ECO_SPEF} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "eco_paths: $name is not set"
   }
 }
 set spef_file [string map [list CORNER $corner] $::env(ECO_SPEF)]
-foreach file [list $::env(ECO_DB) $spef_file $::env(ECO_NETS)] {
+foreach file [list $::env(ECO_DB) $spef_file] {
   if {![file exists $file]} {
     error "eco_paths: missing $file"
   }
@@ -32,7 +31,7 @@ set block [ord::get_db_block]
 puts "eco_paths: [file tail $::env(ECO_DB)], corner $corner, [file tail $sdc_file], [file tail $spef_file]"
 
 # SPARES IN USE
-# A spare is in use when its output drives a net with a load.
+# A spare is in use when its output drives a net with a load. Tie cells are left out.
 proc worst_slack {pin kind} {
   set path [find_timing_paths -through $pin -path_delay $kind -group_path_count 1]
   if {[llength $path] == 0} {
@@ -42,7 +41,7 @@ proc worst_slack {pin kind} {
 }
 
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
-  if {![string match spare_* [$inst getName]]} {
+  if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] eq "sg13g2_tielo"} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -60,19 +59,3 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
       [worst_slack $pin max] [worst_slack $pin min]]
   }
 }
-
-# ROUTED NETS
-set total 0.0
-set in [open $::env(ECO_NETS)]
-foreach name [split [string trim [read $in]]] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "eco_paths: no net $name"
-  }
-  set wire [$net getWire]
-  set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / 1000.0}]
-  set total [expr {$total + $length}]
-  puts [format "eco_paths net %s %.1f um, %d pins" $name $length [llength [$net getITerms]]]
-}
-close $in
-puts [format "eco_paths nets routed again: %.1f um in all" $total]

@@ -21,9 +21,12 @@ COLOURS = {
     "cell_u_adc_fifo": 0x000000,
     "cell_u_adc_capture": 0x000000,
     "spare": 0x00b0b0,
+    "spare_used": 0xd00000,
+    "wire": 0xd00000,
 }
 
-# Spare cells are drawn 12 um larger on each side, so that each group shows at the picture's scale.
+# Spare cells are drawn 12 um larger on each side, so that each group shows at the picture's scale. Spares in
+# use and the nets of a change are red.
 SPARE_MARGIN = 12000
 
 layout = pya.Layout()
@@ -31,7 +34,7 @@ layout.dbu = 0.001
 top = layout.create_cell("vdec_chip")
 layers = {}
 order = ["die", "core", "cell_other", "pad", "macro"]
-last = ["spare"]
+last = ["spare", "spare_used", "wire"]
 
 with open(boxes_path) as boxes:
     for line in boxes:
@@ -40,10 +43,14 @@ with open(boxes_path) as boxes:
             kind = "cell_other"
         if kind not in layers:
             layers[kind] = layout.layer(len(layers) + 1, 0, kind)
+        if kind == "wire":
+            ends = [pya.Point(int(x0), int(y0)), pya.Point(int(x1), int(y1))]
+            top.shapes(layers[kind]).insert(pya.Path(ends, 3000))
+            continue
         box = pya.Box(int(x0), int(y0), int(x1), int(y1))
         if kind in ("die", "core"):
             top.shapes(layers[kind]).insert(pya.Path([box.p1, pya.Point(box.left, box.top), box.p2, pya.Point(box.right, box.bottom), box.p1], 4000))
-        elif kind == "spare":
+        elif kind in ("spare", "spare_used"):
             top.shapes(layers[kind]).insert(box.enlarged(SPARE_MARGIN, SPARE_MARGIN))
         else:
             top.shapes(layers[kind]).insert(box)
