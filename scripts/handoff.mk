@@ -1,6 +1,7 @@
 .PHONY: handoff
 
-HANDOFF_SOURCE ?= build/vdec_chip
+# A metal-only release hands off the ECO's folder.
+HANDOFF_SOURCE ?= $(ECO_BUILD)
 HANDOFF_ACTIVITY ?= build/power/vdec_chip_virus.saif
 HANDOFF_OUT ?= build/handoff
 HANDOFF_WORK ?= $(HANDOFF_OUT)-work

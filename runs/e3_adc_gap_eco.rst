@@ -1,0 +1,206 @@
+E3: STATUS.adc_gap as a metal-only ECO on release 1.2
+======================================================
+
+Release 1.3 adds the sticky flag ``STATUS.adc_gap`` (*Hastingsite-VDEC interface*, ADC sample gaps) to
+release 1.2's layout with spare cells and wires only. The RTL change is in ``rtl/adc_fifo.sv`` (the gap
+monitor, registers ``gap_armed`` and ``gap_empty``) and ``rtl/reg_file.sv`` (the sticky ``adc_gap``, its
+clear from ``CTRL`` bit 3 and bit 6 of the ``STATUS`` read). The change file is ``eco/adc_gap.tcl``, run by
+``make eco-final`` on release 1.2's database, which ``make base`` builds from commit ``94c2df9``.
+
+These runs were made in a build folder whose base was a copy of run R13's final database. Its digests
+(``runs/r13_final.sha256``) equal R13's, and ``make base-digest`` checks them before every ECO run.
+
+Cones and their mapping
+-----------------------
+
+Synthesis of the new RTL (``make synth``, the flow's Yosys script) gives the four changed registers these
+next states, in the RTL's terms:
+
+- ``gap_armed`` = ``~(rd_reset | rd_clear) & (gap_armed | rd_valid)``
+- ``gap_empty`` = ``~(rd_reset | rd_clear) & gap_armed & ~rd_valid``
+- ``adc_gap`` = ``(gap_empty & ~rd_valid) | (adc_gap & ~gap_clear)``, with ``gap_clear`` =
+  ``reg_wr_en & (reg_wr_addr == REG_CTRL) & reg_wr_data[3]``
+- ``spi_rd_data[6]`` gains ``rd_pending & (rd_addr_q == REG_STATUS) & adc_gap``
+
+Release 1.2's netlist already holds both address decodes. ``_21197_`` is ``~(reg_wr_en & reg_wr_addr ==
+REG_CTRL)``, shared by ``bist_start`` and the ``CTRL`` bits, and ``_23206_`` is ``rd_addr_q == REG_STATUS``,
+which gates bits 0 to 2 of the ``STATUS`` read. The monitor's inputs ``rd_valid``, ``adc_reset`` and
+``dp_clear`` sit beside the FIFO in the south-west of the core, and the register file 1.2 mm to the east.
+So the monitor went into group ``g04``, 123 um from ``rd_valid``'s register, the flag and its read into
+group ``g46``, 95 um from ``spi_rd_data[6]``'s register, and the event crosses between them active low
+through the ``sg13g2_buf_4`` of ``g04`` and a repeater in ``g25``. All of a group's ties are low, so an
+input left open reads 0. This lets an ``xnor2`` serve as an inverter, an ``o21ai`` as a nand and a ``mux2``
+as an and.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - cell
+     - implements
+   * - ``spare_g04_flop_0``
+     - ``sg13g2_sdfrbpq_1``
+     - ``gap_armed``
+   * - ``spare_g04_flop_1``
+     - ``sg13g2_sdfrbpq_1``
+     - ``gap_empty``
+   * - ``spare_g04_nor2_0``
+     - ``sg13g2_nor2_1``
+     - ``~(rd_reset | rd_clear)``
+   * - ``spare_g04_o21ai_0``
+     - ``sg13g2_o21ai_1``
+     - ``~((gap_armed | rd_valid) & ~(rd_reset | rd_clear))``
+   * - ``spare_g04_inv_0``
+     - ``sg13g2_inv_2``
+     - ``gap_armed``'s next state
+   * - ``spare_g04_nand2_0``
+     - ``sg13g2_nand2_1``
+     - ``~(~(rd_reset | rd_clear) & gap_armed)``
+   * - ``spare_g04_nor2_1``
+     - ``sg13g2_nor2_1``
+     - ``gap_empty``'s next state
+   * - ``spare_g04_inv_1``
+     - ``sg13g2_inv_2``
+     - ``~rd_valid``
+   * - ``spare_g04_nand2_1``
+     - ``sg13g2_nand2_1``
+     - ``~gap_event`` = ``~(gap_empty & ~rd_valid)``
+   * - ``spare_g04_buf_0``
+     - ``sg13g2_buf_4``
+     - ``~gap_event`` toward the register file
+   * - ``spare_g25_buf_0``
+     - ``sg13g2_buf_4``
+     - ``~gap_event``, repeater
+   * - ``spare_g46_flop_0``
+     - ``sg13g2_sdfrbpq_1``
+     - ``adc_gap``
+   * - ``spare_g46_xnor2_0``
+     - ``sg13g2_xnor2_1``
+     - ``reg_wr_en & reg_wr_addr == REG_CTRL``
+   * - ``spare_g46_nand2_0``
+     - ``sg13g2_nand2_1``
+     - ``~gap_clear``
+   * - ``spare_g46_nand2_1``
+     - ``sg13g2_nand2_1``
+     - ``~(adc_gap & ~gap_clear)``
+   * - ``spare_g46_o21ai_0``
+     - ``sg13g2_o21ai_1``
+     - ``adc_gap``'s next state, ``gap_event | (adc_gap & ~gap_clear)``
+   * - ``spare_g46_mux2_0``
+     - ``sg13g2_mux2_1``
+     - ``(rd_addr_q == REG_STATUS) & adc_gap``
+   * - ``spare_g46_a21oi_0``
+     - ``sg13g2_a21oi_1``
+     - ``~(rd_pending & read_value[6] | spi_rd_data[6]``'s old next state)
+   * - ``spare_g46_inv_0``
+     - ``sg13g2_inv_2``
+     - ``spi_rd_data[6]``'s next state
+
+The three flops take the nearest core-clock leaf with room under Liberty's fanout limit of 8
+(``clknet_leaf_512_core_clk_core_regs`` from 5 to 7 loads for both monitor flops,
+``clknet_leaf_449_core_clk_core_regs`` from 3 to 4 for ``adc_gap``) and the core reset of the register
+beside them (``net2426`` and ``net2786``). Their scan enable and scan input stay at their low ties, so they
+are on no chain. Every other source is tapped where its buffer tree passes nearest with room: ``adc_reset``
+from ``net4057`` (114 um), ``dp_clear`` from ``net4826`` (585 um, the nearer nets of its tree are full),
+``rd_pending`` and ``reg_wr_data[3]`` at their registers. Nothing else was needed, so no cell or distance
+is missing.
+
+Runs
+----
+
+E3a stopped in the stage. ``reg_wr_data[3]`` was first tapped from its fanout net ``net4028`` (156 um from
+``g46``). That net lost its wires, as every touched net does, and its new route broke the antenna rule at
+an existing load:
+
+::
+
+    Net: net4028
+      Pin:   _51415_/B (sg13g2_nand2_1)
+        Layer: Metal4
+          Cumulative area ratio:  219.12
+          Required ratio:  200.00 (Cumulative area) (VIOLATED)
+
+A diode would change the base layers, so the stage stops on such a fault. The fix takes ``reg_wr_data[3]``
+at its register, whose net had one load 3 um away, and pins the stage to 4 threads, since the router's
+result depends on its thread count.
+
+E3b then routed clean: 19 spares taken, 40 nets routed again, the detailed route at 0 violations after
+three iterations (122, 17, 0), and 0 antenna faults on the rerouted nets or elsewhere. The nets routed again
+carry 6,057.5 um of wire against 2,531.0 um before, 3,526.5 um more (``make eco-paths``). The event takes
+929 um from ``g04`` to ``g25`` and 564 um on to ``g46``, and the tap of ``dp_clear`` adds 580 um.
+
+Sign-off of E3b's checks that do not need the bench (``--only lock,frozen,placement,routing,antenna,
+corners,parasitics,slack,clocks,electrical,structure,crossings``): 12 of 12 pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (R13)
+     - E3b
+   * - ``frozen``: cells added, removed, resized, moved
+     - 
+     - 0, 0, 0, 0 (keep ``base_layers``, ``pins``, ``outline``)
+   * - ``frozen``: nets rerouted
+     - 
+     - 49 (the 40 touched and 9 that the router moved)
+   * - worst setup, slow corner, ``func`` and ``bist`` (ns)
+     - 0.059
+     - 0.059
+   * - worst setup, slow corner, ``shift`` (ns)
+     - 0.867
+     - 0.867
+   * - worst setup, typical and fast, ``func`` (ns)
+     - 2.177 and 2.850
+     - 2.177 and 2.850
+   * - worst hold, slow, typical and fast (ns)
+     - 0.256, 0.138, 0.051
+     - 0.256, 0.139, 0.051
+   * - core-clock skew, slow and fast (ns)
+     - 0.523 and 0.233
+     - 0.522 and 0.232
+   * - core-clock insertion, slow (ns)
+     - 2.483 to 3.006
+     - 2.483 to 3.005
+   * - core-clock sinks
+     - 4,483
+     - 4,486
+   * - electrical, slew, capacitance and fanout
+     - 28 of 28
+     - 28 of 28
+
+The chip's worst paths are those of release 1.2 and did not move by more than 0.001 ns. The new paths have
+margin everywhere (``make eco-paths``, worst over the spares in use):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup ``func``/``bist``
+     - setup ``shift``
+     - hold, every mode
+   * - slow
+     - 2.780 (into ``spi_rd_data[6]``)
+     - 34.447
+     - 0.692 (``gap_armed`` to itself)
+   * - typical
+     - 4.957
+     - 36.624
+     - 0.410
+   * - fast
+     - 6.187
+     - 37.854
+     - 0.246
+
+The layout picture ``runs/e3_layout.png`` draws the spares in use in red, with a line from each new or
+changed net's driver to each spare load.
+
+Faults left to scan
+-------------------
+
+The 19 spares have 65 signal pins, so 130 stuck-at faults. Scan captures only what reaches a scan flop
+without a value from the three new flops, which scan can neither load nor observe. That leaves 8 faults
+that scan can test: both faults on the old next state's input of ``spare_g46_a21oi_0``, on its output, and
+on the input and output of ``spare_g46_inv_0``, each seen with ``rd_pending`` low at ``spi_rd_data[6]``.
+The other 122 are not tested by scan. The flag's function is covered by the bench on the final netlist
+instead (``gatesim``).
