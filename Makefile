@@ -23,6 +23,16 @@ bench:
 mutants:
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/mutants
 
+# ADC CLOCK TOLERANCE
+# The bench runs without pauses of their own, at both ends of the ratio of the ADC and core clocks, each
+# ending with STATUS.adc_gap clear. GAP_PERIODS takes other ADC periods in ns.
+.PHONY: gap-streams
+
+GAP_PERIODS ?= 9.998 10.002
+
+gap-streams:
+	bash scripts/gap_streams.sh --build build/gap_streams --periods "$(GAP_PERIODS)"
+
 include flow/flow.mk
 include flow/base.mk
 include flow/eco_metal.mk

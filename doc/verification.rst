@@ -8,8 +8,8 @@ Testbench
 
 The bench has four parts:
 
-- Clocks and pins. ``core_clk`` runs at ``+period_ns`` (8.333 ns), ``adc_clk`` at 10 ns and ``spi_sclk`` at 40 ns inside frames. ``rst_n`` is pulled low at the start of every run. ``scan_en`` and ``scan_in`` stay 0, and so does ``test_mode`` except in the last part of ``+test=regs``.
-- ADC source. Samples come from the case files, one per ``adc_clk`` edge, changing 1 ns after the rising edge. The bench records when the first sample at or after each sync edge is captured, and uses these times to tie output lines to source lines.
+- Clocks and pins. ``core_clk`` runs at ``+period_ns`` (8.333 ns), ``adc_clk`` at ``+adc_period_ns`` (10 ns) and ``spi_sclk`` at 40 ns inside frames. ``rst_n`` is pulled low at the start of every run. ``scan_en`` and ``scan_in`` stay 0, and so does ``test_mode`` except in the last part of ``+test=regs``.
+- ADC source. Samples come from the case files, one per ``adc_clk`` edge, changing 1 ns after the rising edge. The bench records when the first sample at or after each sync edge is captured, and uses these times to tie output lines to source lines. The source can leave out rising edges of ``adc_clk`` while it waits (see Sample gaps).
 - SPI host. Mode 0 frames of 32 bits: ``spi_cs_n`` falls 26 ns before the first rising edge, ``spi_mosi`` changes 4 ns after a falling edge and ``spi_miso`` is sampled 1 ns before a rising edge. Read data is taken at edges 17 to 32. At every other sampling point ``spi_miso`` must be driven low.
 - Video port checker, running in every run from the first reset on (below).
 
@@ -72,54 +72,56 @@ All runs are 720p60 unless noted. Times are simulated time and CPU time on the R
      - time
    * - ``+test=regs``
      - register map with the ADC on a constant blanking level
-     - reset values; writable and reserved bits with four patterns; ``EQ_TAPS`` found from which taps take a write, higher taps read 0; ``HSTEP`` and ``CFREQ`` staging, commit, high write alone and capture on a low read; read-only and unlisted addresses (all up to 3F, and a sample above) read 0 and change nothing; a frame cut short after 20 and 31 bits is discarded while the write before it stands; the next frame counts; frames at 1 MHz and with ``spi_sclk`` stopped; ``rst_n`` in read data releases ``spi_miso`` at once; a write in the first frame after ``rst_n``; then ``test_mode`` set, with blanking level on ``adc_data`` around every rising ``core_clk`` edge and white around every falling one, and ``VLINE`` written in the one frame that the SPI logic then takes after ``rst_n``: the first active line that leaves the port is black in all 1,920 pixels
-     - 0.71 ms, 0.94 s
+     - reset values; writable and reserved bits with four patterns; ``EQ_TAPS`` found from which taps take a write, higher taps read 0; ``HSTEP`` and ``CFREQ`` staging, commit, high write alone and capture on a low read; read-only and unlisted addresses (all up to 3F, and a sample above) read 0 and change nothing; a frame cut short after 20 and 31 bits is discarded while the write before it stands; the next frame counts; frames at 1 MHz and with ``spi_sclk`` stopped; ``STATUS.adc_gap`` on the blanking level (Sample gaps); ``rst_n`` in read data releases ``spi_miso`` at once and clears ``adc_gap``; a write in the first frame after ``rst_n``; then ``test_mode`` set, with blanking level on ``adc_data`` around every rising ``core_clk`` edge and white around every falling one, and ``VLINE`` written in the one frame that the SPI logic then takes after ``rst_n``: the first active line that leaves the port is black in all 1,920 pixels
+     - @regs@
    * - ``+test=lock +fmt=0``
      - 1080p25 colour bars, then ``rst_n`` in mid-traffic
      - 5 lines against the model; after ``rst_n`` rises 50 ns before a sync edge, the first frame writes ``Y_GAIN``, reset values read back, the first two source lines each send one line, ``LINES`` counts them
-     - 0.45 ms, 0.60 s
+     - @lock0@
    * - ``+test=lock +fmt=1``
      - 720p25 colour bars, started with the line lock unlocked and the first sync edge at ``h = 512``, ``LOOP = 000A``
      - the snap at the first edge; 5 lines against the model, last pixels included
-     - 0.42 ms, 0.59 s
+     - @lock1@
    * - ``+test=lock +fmt=2``
      - 720p30 colour bars
      - 5 lines against the model, last pixels included
-     - 0.39 ms, 0.51 s
+     - @lock2@
    * - ``+test=lock +fmt=3``
      - 720p50 colour bars with one line 136 grid samples long
      - the snap to the late edge and the burst measurement ahead of it; 7 lines against the model
-     - 0.29 ms, 0.41 s
+     - @lock3@
    * - ``+test=workload``
      - sustained 720p60 from line 740 over the frame end to line 30, started locked
      - one output line for every source line, blanking lines included; ``FIGURE lines_per_ms``; 10 lines against the model; ``V`` across the frame end and vertical sync; ``VLINE`` read a quarter into source lines 749, 750, 1 and 2 gives their numbers; ``STATUS`` locked, ``HERROR`` within 16, ``LINES``
-     - 1.0 ms, 1.36 s
+     - @workload@
    * - ``+test=exact``
      - 1080p25 colour bars from line 1114 over the frame end to line 7, ``LOOP = 000C`` (equalizer adapting, comb adaptive, both closed loops open)
      - 8 lines equal to the model word for word; ``STATUS``, ``HERROR``, ``HSTEP``, ``CFREQ``, ``BURST_AMP``, ``CHROMA_GAIN``, ``SLICE``, ``TIP``, ``BLANK`` and the six taps equal to the model state after the windows of lines 1123 and 5 (read from 400 ADC samples after the sync edge, and done 1 us before the next one); ``VLINE`` in lines 1124, 1125, 1 and 2; one output line for every source line
-     - 0.74 ms, 0.94 s
+     - @exact@
    * - ``+test=virus``
      - power virus: alternate black and white pixels, saturated chroma changing every pair, inverted every line, through a cable, ``LOOP = 000F`` with trained taps written, active lines only; the source starts right after the register writes, and the status and taps are read back while the video still runs
      - one output line per source line, line lock, every tap below ``EQ_TAPS`` moved from its written value and the taps above read 0, under 50,000 core cycles (49,141); prints ``FIGURE full_activity_ns`` at the first picture word (84,678 ns), from which sign-off takes power and IR
-     - 0.39 ms, 0.52 s
+     - @virus@
    * - ``+test=resets``
      - ``spi_cs_n``, ``ctrl.dp_reset`` and ``ctrl.adc_reset`` alone in mid-traffic
-     - frames cut short during video; ``ctrl.dp_reset`` in active video gives blanking without codes and, after an exact restart, lines against the model; ``ctrl.adc_reset`` in active video keeps ``adc_lost`` clear and the lock, the stream resumes without a repeated, stale or extra sample (``HERROR`` within 16, the line with the resumed samples at the comb's centre and three more against the model); no line lost outside the resets
-     - 0.51 ms, 0.67 s
+     - frames cut short during video; ``ctrl.dp_reset`` in active video gives blanking without codes and, after an exact restart, lines against the model; ``ctrl.adc_reset`` in active video keeps ``adc_lost`` clear and the lock, the stream resumes without a repeated, stale or extra sample (``HERROR`` within 16, the line with the resumed samples at the comb's centre and three more against the model); no line lost outside the resets; the pause of the ``ctrl.adc_reset`` write sets ``adc_gap``, the reset keeps it, a clear written as ``000A`` during the reset holds through the release, and a later gap is flagged again
+     - @resets@
    * - ``+test=bist``
      - BIST once before video, from the pad in mid-video and from the register in mid-video
      - run length 5,130 to 5,210 cycles, later runs within 3 of the first; ``bist_done`` low from the start, high at the end, ``bist_fail`` low; ``STATUS`` busy during and done after, ``BIST`` 0; blanking without codes during; a pad start, a second register start and ``ctrl.dp_reset`` during a run give one run and keep the datapath in reset; ``CTRL`` bit 2 reads 0; lines against the model after each run
-     - 0.62 ms, 0.72 s
+     - @bist@
    * - ``+test=adc_loss``
      - ``adc_clk`` stopped in mid-line for 90 us, ``FORMAT`` written as 7
-     - ``FORMAT`` 7 acts as 720p60; ``STATUS.adc_lost`` set and cleared again; at least three free-running lines, complete, black, 1,332 to 1,335 words apart, with ``V`` from the continued line numbers; lines against the model after the clock returns, and both locks held
-     - 0.41 ms, 0.57 s
+     - ``FORMAT`` 7 acts as 720p60; ``STATUS.adc_lost`` set and cleared again, ``adc_gap`` set with it, still set after a clear during the loss and after the return; at least three free-running lines, complete, black, 1,332 to 1,335 words apart, with ``V`` from the continued line numbers; six gaps under the clock monitor after the return (Sample gaps); lines against the model after the clock returns, and both locks held
+     - @adc_loss@
    * - ``+test=adc_return``
      - ``adc_clk`` stopped seven times with the samples held, and brought back at a different place each time (table below)
-     - ``STATUS.adc_lost`` set during each loss and clear after it, locks kept; every free-running line complete and black; no free-running line once the port has finished the line in progress at the return; every line at source timing from then on; a source line that starts while the port is idle sends one line, one that starts during a free-running line sends none; two or three lines against the model after each return
-     - 0.92 ms, 1.47 s
+     - ``STATUS.adc_lost`` set during each loss and clear after it, ``adc_gap`` set during each loss and after it, and cleared before the next stop, the 300 ns stop setting ``adc_gap`` alone; locks kept; every free-running line complete and black; no free-running line once the port has finished the line in progress at the return; every line at source timing from then on; a source line that starts while the port is idle sends one line, one that starts during a free-running line sends none; two or three lines against the model after each return
+     - @adc_return@
 
-The twelve runs, which is the most that the sign-off bench takes, need about 11 s of CPU together in the sign-off bench step on a loaded machine.
+Every run reads ``STATUS`` at its end and requires ``adc_gap`` clear. The runs that pause ``adc_clk`` while samples flow clear the flag after their checks, and ``+test=regs`` reads it after its last ``rst_n``, since the SPI logic takes a single frame in test mode.
+
+The twelve runs, which is the most that the sign-off bench takes, need @total@ s of CPU together in the sign-off bench step on a loaded machine.
 
 ADC clock returns
 ~~~~~~~~~~~~~~~~~
@@ -163,6 +165,154 @@ Each event of ``+test=adc_return`` stops ``adc_clk`` at a grid position ``h`` of
      - 0.3 us
 
 A source line whose start falls within 150 ns of the moment the port becomes idle is not judged, because the bench takes its start from the SAV delay.
+
+Sample gaps
+~~~~~~~~~~~
+
+Gaps for ``STATUS.adc_gap`` are placed in four runs, every run reads the flag at its end, and the monitor and the flag are also checked at their own ports in two unit benches.
+
+The bench makes a gap by leaving out rising edges of ``adc_clk`` while the source waits, so no sample is lost and the model's lines still apply. It leaves them out after an edge whose lead to the next ``core_clk`` edge puts the writes on both sides of the gap exactly the wanted number of core cycles apart, which is one more than the cycles without a sample, with 0.3 ns to spare at both ends of the window. A write is seen at the first core edge after it in zero-delay simulation, so the count is exact. One missing edge leaves one or two empty cycles depending on this lead, and that is how both sides of the threshold are placed. A gap that sets the flag is followed by a clear (``CTRL = 0008``, the reset bits written at their current value of 0), and the next gap below the threshold reads 0, which shows that the clear acted.
+
+The pauses stay out of the first 350 samples after a sync edge, where the line lock and the burst loop act a number of core cycles after a sample, and out of the lines whose output is compared. At 720p60 the front porch starts 2,074 ADC samples after the sync edge, and the porch gaps start at 2,085.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 10 12 28
+
+   * - run
+     - place
+     - edges left out
+     - core cycles without a sample
+     - ``STATUS`` after it
+   * - ``+test=adc_loss``
+     - active video of source line 105, 400 ADC samples after its sync edge
+     - 1
+     - 1
+     - ``adc_gap`` 0
+   * - ``+test=adc_loss``
+     - the same line, 700 samples
+     - 1
+     - 2
+     - ``adc_gap`` 1
+   * - ``+test=adc_loss``
+     - the same line, 1,050 samples
+     - 8
+     - 10
+     - ``adc_gap`` 1
+   * - ``+test=adc_loss``
+     - the same line, 1,400 samples
+     - 52
+     - 63
+     - ``adc_gap`` 1 and ``adc_lost`` 0, sampled 20 to 87 ns after the clock returns, where an ``adc_lost`` set by mistake would still stand
+   * - ``+test=adc_loss``
+     - front porch of line 105
+     - 1
+     - 1
+     - ``adc_gap`` 0
+   * - ``+test=adc_loss``
+     - front porch of line 106
+     - 2
+     - 3
+     - ``adc_gap`` 1
+   * - ``+test=adc_loss``
+     - middle of line 103, stopped for more than 90 us
+     - 
+     - 
+     - both flags 80 cycles into the loss and after a clear written during it, ``adc_gap`` alone after the return
+   * - ``+test=adc_return``
+     - the six losses of 3.0 to 26.5 us above
+     - 
+     - 
+     - both flags 700 ns into each loss, ``adc_gap`` alone after the return, 0 after the clear before the next stop
+   * - ``+test=adc_return``
+     - the 300 ns stop at ``h = 700``
+     - 30
+     - about 36
+     - ``adc_gap`` 1
+   * - ``+test=resets``
+     - the 330 ns pause of the ``ctrl.adc_reset`` write in active video, at least 86 ns of it before the write is applied
+     - 33
+     - about 40
+     - ``adc_gap`` 1 during the reset, 0 after a clear during the reset and after the release
+   * - ``+test=resets``
+     - front porch of source line 118, after the compared lines
+     - 2
+     - 3
+     - ``adc_gap`` 1
+   * - ``+test=regs``
+     - blanking level, ``ctrl.dp_reset`` set
+     - 3
+     - 4
+     - ``adc_gap`` 0
+   * - ``+test=regs``
+     - released, with the port idle
+     - 1
+     - 1
+     - ``adc_gap`` 0
+   * - ``+test=regs``
+     - released, with the port idle
+     - 1
+     - 2
+     - ``adc_gap`` 1, kept over bit 3 written to ``FORMAT``, ``STATUS`` and an unlisted address and when ``ctrl.dp_reset`` is set again, cleared by ``CTRL = 0009``, which keeps ``dp_reset``
+   * - ``+test=regs``
+     - ``ctrl.dp_reset`` set
+     - 2
+     - 3
+     - ``adc_gap`` 0
+   * - ``+test=regs``
+     - ``ctrl.dp_reset`` set at twelve phases a core cycle apart, each counted from the same step of the pattern of five samples in six core cycles, so that the first held cycle follows an empty one, released for 2 to 3 us between them
+     - 
+     - 
+     - ``adc_gap`` 0
+   * - ``+test=regs``
+     - ``ctrl.adc_reset`` set the same way, with the datapath released
+     - 
+     - 
+     - ``adc_gap`` 0
+   * - ``+test=regs``
+     - the 330 ns pause of the write that releases ``ctrl.dp_reset``
+     - 33
+     - about 40
+     - ``adc_gap`` 0
+   * - ``+test=regs``
+     - released, with the port idle
+     - 2
+     - 3
+     - ``adc_gap`` 1, then 0 after ``rst_n``
+
+The bench already stopped ``adc_clk`` in other places, and the flag must read as follows after them:
+
+- The 330 ns pause of every exact start begins about 86 ns before rising edge 32 of the write that releases ``ctrl.dp_reset``, so it begins while the datapath is held and is not flagged. Every run but ``+test=regs`` starts this way, and ``+test=adc_loss`` reads the flag right after its start.
+- The calibration writes pause the clock while ``ctrl.dp_reset`` or ``ctrl.adc_reset`` is set, and are not flagged either.
+- The pause that ends the pad BIST run of ``+test=bist`` begins about 12 core cycles before the run ends. It is not flagged, so ``STATUS`` reads 0010 after it as before.
+- The pause of the ``ctrl.adc_reset`` write in ``+test=resets`` begins with samples flowing and is flagged. So are every stop of ``+test=adc_return`` and the loss of ``+test=adc_loss``, which therefore clear the flag before they end.
+
+Unit benches
+~~~~~~~~~~~~
+
+``tests/unit/run.sh`` runs two benches on the gap monitor and the flag. ``adc_gap_tb`` drives ``adc_capture`` and ``adc_fifo`` with the clock and reset block, and places each rising edge of ``adc_clk`` itself. A reference model judges ``gap_event`` in every core cycle. It expects an event in each cycle without a sample that follows another cycle without one, once a sample has been read after the last cycle held by ``rd_clear`` or ``adc_reset``. Since the FIFO output is registered, a hold acts from the cycle after the one in which it is set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - bench and plusargs
+     - checks
+   * - ``adc_gap_tb`` with ``+adc_ps`` of 10000, 9998 and 10002, ``+core_ps=8333``
+     - no event in steady flow; gaps of exactly 1, 2, 3, 10, 63, 64, 65 and 100 empty cycles (both edges in the middle of a core cycle, a whole number of core periods apart) give that longest run, one event fewer than the empty cycles, and one rise of ``adc_lost`` from 64 empty cycles on and none up to 63, clear again after the return; 1, 2 and 52 missing edges at the phases that leave each of their two possible counts of empty cycles (1 or 2, 2 or 3, 62 or 63), and 53 and 54 missing edges at 64 and 65 empty cycles; one missing edge at 40 successive phases leaves exactly the empty cycles that the spacing of its two writes predicts, and is flagged in 16 of 39 judged phases at 10 ns (17 of 38 at 9.998 ns); ``rd_clear`` and ``adc_reset`` each set with the clock running, the clock stopped during them and released while it is stopped give no event until the first sample, and a gap after it is flagged; the same with the hold set in the middle of a pause; ``rst_n`` in a pause
+   * - ``adc_gap_tb +stream=200000`` with ``+seed`` 1 to 3 at 9998 ps and 4 to 6 at 10002 ps
+     - 200,000 samples of an unbroken stream from a start phase drawn from the seed, with no event, never two empty cycles in a row and no ``adc_lost``; the two clocks drift through every phase many times in a run
+   * - ``spi_reg_tb``
+     - ``STATUS`` bit 6 after a one-cycle event, beside the other status bits, and held; kept over ``CTRL`` writes without bit 3 (both reset bits, their release, ``bist_start``) and over bit 3 written to ``LOOP``, ``FORMAT``, ``STATUS`` and an unlisted address; ``CTRL = 000B`` and ``0009`` clear it and write ``dp_reset`` and ``adc_reset``, and ``CTRL`` reads 0003 and 0001; an event in the cycle of the clear (the cycle of the register bus write) leaves it set; events up to the cycle before the clear leave it clear; an event in the cycle after sets it; events in every cycle leave it set; ``bist_start`` and the clear in one write; ``rst_n`` clears it
+
+On release 1.2's RTL neither bench builds, because ``adc_fifo`` has no ``gap_event`` and ``reg_file`` no ``adc_gap_event``.
+
+ADC clock tolerance
+~~~~~~~~~~~~~~~~~~~
+
+``adc_clk`` and ``core_clk`` are each within 100 ppm, so the ratio ends are an ADC period of 9.998 and 10.002 ns against the nominal core period. ``make gap-streams`` (``scripts/gap_streams.sh``) builds the bench with Verilator (``--binary --timing``, top ``vdec_tb``, the RTL and bench files of ``design.json``, include folders ``rtl`` and ``tb``) into ``build/gap_streams``. It runs ``+test=workload``, ``+test=virus``, the four ``+test=lock`` runs, ``+test=exact`` and ``+test=bist`` with ``+adc_period_ns`` at both ends and ``+period_ns=8.333`` last, four at a time. These runs stop ``adc_clk`` only while the datapath is held. A run passes with exit status 0, ``BENCH PASS`` as its last bench line, no error line, and ``adc_gap 0 at the end of the run`` in its log. A missing tool or file, a failed build, a time-out of 300 s or a crash fails the target.
+
+All 16 runs pass. ``GAP_PERIODS`` sets other periods. With ``GAP_PERIODS=17.0`` (a ratio of 2.04, so that the unbroken stream leaves two empty cycles now and then) all eight runs fail. Their calibration misses, since its timing assumes 10 ns, the assertion of ``video_out`` stops each of them, and ``+test=bist`` reads ``STATUS = 0050`` after its first BIST run. With ``verilator`` off the path the script stops with ``verilator not found``.
 
 Design review findings
 ----------------------
@@ -249,6 +399,33 @@ In control logic:
 - ``rtl/video_out.sv:48``, ``tick`` inverted. The port then takes each word one core cycle earlier, the word order is unchanged, and the interface states no latency from the source to the port at that resolution.
 - ``rtl/vdec_pkg.sv:14``, ``fmt_line_total`` of 1080p25 taken as 1650 in ``video_timing``. There it only adds to ``h`` when a snap moves it below zero, which needs a 1080p25 edge within about seven samples of the line end and more than eight samples off. No run starts unlocked at 1080p25.
 
+The draw holds no mutant of the gap monitor in ``adc_fifo`` or of the flag in ``reg_file``, so we changed that code by hand, one change at a time in a copy of the RTL, and ran the sign-off bench and the two unit benches on it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - change
+     - caught by
+   * - ``gap_event`` without ``~rd_valid``, so the first empty cycle is an event
+     - all twelve runs, ``adc_gap_tb``
+   * - ``gap_empty`` without ``rd_clear`` in its hold term
+     - ``+test=regs`` (both phase sweeps), ``adc_gap_tb``
+   * - ``gap_empty`` without ``rd_reset`` in its hold term
+     - ``+test=regs`` (the ``ctrl.adc_reset`` sweep), ``adc_gap_tb``
+   * - ``gap_armed`` without ``rd_reset``
+     - ``+test=resets`` (after the release of ``ctrl.adc_reset``), ``adc_gap_tb``
+   * - ``adc_gap`` without its reset
+     - ``+test=regs`` (after ``rst_n``)
+   * - ``gap_clear`` on bit 3 written to any address
+     - ``+test=regs``, ``spi_reg_tb``
+   * - the clear winning over an event in its own cycle
+     - ``spi_reg_tb`` only
+   * - ``gap_armed`` without its reset
+     - ``adc_gap_tb`` only
+
+The last two cannot be seen at the pins (see Limits).
+
 Limits
 ------
 
@@ -260,4 +437,13 @@ Limits
 - The ADC clock returns with the samples held where they stopped, so the source never jumps. A return into a moved source, and the snap of the line lock that follows, is not tested.
 - The interface note does not give the time that the clock monitor needs to see the clock back (four ADC edges and a synchronizer in the RTL). The bench lets a free-running line start up to 200 ns after the return and only requires it to finish. A return just as the next free-running line is due was not placed; the nearest is the return inside the EAV, 0.75 us ahead of it.
 - The interface note does not state what the output line in progress carries when the clock is lost for longer than the monitor, either a line that a source line started or a free-running one cut by the return. The bench checks its timing codes and length only. While ``adc_lost`` is set, the RTL lets the port read the buffer without waiting for the formatter, so after the 3 us loss the line that the source line started may carry wrong pixels.
+- The RTL simulates without metastability, so a write is never seen one edge late, and the spread between ``floor(d)`` and ``ceil(d)`` that the interface note derives for the gap monitor is not exercised. Every gap is placed with its writes at least 0.3 ns from a core edge.
+- A missing edge of a real ADC loses its sample and moves the rest of the line. The bench holds the samples, so its gaps move nothing, and the damage that ``adc_gap`` reports is not simulated.
+- That the flag is set within three core cycles of a pause is checked in ``adc_gap_tb`` only, where the event comes in the second empty cycle. At the pins a read is sampled up to 8 core cycles after edge 8, so the bench reads the flag after each gap.
+- ``adc_lost`` at 63 and 64 empty cycles is judged in ``adc_gap_tb``. At the pins the 63-cycle gap is sampled once just after the return, and no gap of 53 to 56 missing edges is placed. The interface note gives ``adc_lost`` for a pause of 64 or more core cycles without saying whether that is the time without edges or the cycles without a sample. Its table starts at 54 missing edges, and 53 missing edges (63 or 64 empty cycles) set ``adc_lost`` in some phases only.
+- The interface note does not say whether a pause that begins a cycle or two before a hold is applied is flagged. The bench keeps every pause that must not be flagged inside a hold.
+- The ends of the ADC clock tolerance are run by ``make gap-streams`` only, for the eight runs without pauses of their own, and not by the sign-off bench or CI. The runs with pauses use 10 ns.
+- The event that meets the clear in the clear's own cycle is checked in ``spi_reg_tb`` only. At the pins the cycle in which the core applies a write is known only to within 8 core cycles, so a gap that ends exactly there cannot be placed, and during a longer pause the flag stays set either way.
+- The reset of the monitor by ``rst_n`` cannot be seen at the pins, because the core reset also sets the datapath clear, which disarms the monitor. ``adc_gap_tb`` checks it.
+- A clear during a BIST run and a gap in test mode are not tested.
 - A pause shorter than the monitor, and ``ctrl.adc_reset``, leave the line in progress with wrong pixels, as the interface note states (within the first 95 or so pixels of a 1080p25 line the port overtakes the formatter, and after ``ctrl.adc_reset`` the line is wrong from about pixel 636 on). The bench does not compare that line. It compares the lines after it, following a 300 ns pause in ``+test=adc_return`` and the reset in ``+test=resets``.

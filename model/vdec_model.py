@@ -819,6 +819,7 @@ class Decoder:
             "BURST_AMP": self.demod.burst_amp,
             "h_locked": self.lock.locked,
             "c_locked": self.demod.locked,
+            "adc_gap": False,  # the sample stream of the model never pauses
         }
         for index, tap in enumerate(self.equalizer.taps):
             state[f"EQ_TAP{index}"] = tap

@@ -105,17 +105,24 @@
   localparam int  PAUSE_LEAD = 118;       // drives from the start of a frame to the pause
   localparam real PAUSE_NS   = 330.0;     // well under the 64 core cycles of the clock monitor
 
+  real  adc_period = 10.0;     // +adc_period_ns
   logic adc_run = 1'b1;        // cleared for a short pause around an SPI write
   logic adc_stopped = 1'b0;    // set to lose the ADC clock
+  int   adc_skip = 0;          // rising edges still to leave out
 
   initial begin
+    if (!$value$plusargs("adc_period_ns=%f", adc_period)) begin
+      adc_period = 10.0;
+    end
     #3.7;
     forever begin
-      #5.0;
-      if (adc_run && !adc_stopped) begin
+      #(adc_period / 2.0);
+      if (adc_skip > 0) begin
+        adc_skip--;
+      end else if (adc_run && !adc_stopped) begin
         adc_clk = 1'b1;
       end
-      #5.0;
+      #(adc_period / 2.0);
       adc_clk = 1'b0;
     end
   end
@@ -127,6 +134,56 @@
       adc_run = 1'b1;
     end
   end
+
+  // SAMPLE GAPS
+  // Rising edges of adc_clk are left out after an edge whose lead to the next core_clk edge makes the
+  // two writes around the gap exactly empty + 1 core cycles apart. The source waits, so no sample is lost.
+  realtime core_rise = 0.0;
+
+  always @(posedge core_clk) begin
+    core_rise = now_ns();
+  end
+
+  task automatic adc_gap(input int edges, input int empty);
+    realtime span;
+    real low;
+    real high;
+    real lead;
+    span = (edges + 1) * adc_period;
+    low = span - (empty + 1) * core_period;
+    high = span - empty * core_period;
+    low = (low < 0.0 ? 0.0 : low) + 0.3;
+    high = (high > core_period ? core_period : high) - 0.3;
+    if (low >= high) begin
+      fail($sformatf("no phase of adc_clk leaves %0d empty core cycles for %0d missing edges", empty, edges));
+      return;
+    end
+    for (int tries = 0; tries < 30; tries++) begin
+      @(posedge adc_clk);
+      lead = core_rise + core_period - now_ns();
+      if (lead >= low && lead <= high) begin
+        adc_skip = edges;
+        wait (adc_skip == 0);
+        @(posedge adc_clk);
+        return;
+      end
+    end
+    fail($sformatf("no edge of adc_clk found %0.1f to %0.1f ns ahead of core_clk", low, high));
+  endtask
+
+  // The rising edge of adc_clk whose lead to core_clk falls in the first step of the pattern that the
+  // two clocks repeat every five ADC periods
+  task automatic adc_pattern_start();
+    real lead;
+    for (int tries = 0; tries < 30; tries++) begin
+      @(posedge adc_clk);
+      lead = core_rise + core_period - now_ns();
+      if (lead >= 0.3 && lead < 0.3 + adc_period - core_period) begin
+        return;
+      end
+    end
+    fail("no edge of adc_clk found at the start of its pattern against core_clk");
+  endtask
 
   // ADC SAMPLES
   // A sample is driven 1 ns after a rising edge and captured at the next one.

@@ -1,6 +1,7 @@
   // COMMON STEPS
   localparam real GRACE_NS = 300.0;      // rising edge 32, up to 8 core cycles, and the port registers
   localparam int  STATE_READ = 400;      // samples from a sync edge to the state readback
+  localparam int  PORCH = 2085;          // samples from a sync edge to the front porch at 720p60
 
   int capture_depth = 0;                 // samples held in adc_capture when its clock stops
   int release_depth = 0;                 // samples lost after ctrl.adc_reset is released
@@ -227,6 +228,31 @@
       end
     end
     check(now_ns() < line_end, $sformatf("state readback in source line %0d ran into the next line", line_number(index)));
+  endtask
+
+  // STATUS.adc_gap, and adc_lost, which no pause under the clock monitor sets
+  task automatic expect_gap(input bit gap, input string when, input bit lost = 1'b0);
+    logic [15:0] value;
+    spi_read(STATUS, value);
+    check(value[6] == gap && value[2] == lost,
+          $sformatf("STATUS reads %04h %s, expected adc_gap %0d and adc_lost %0d", value, when, gap, lost));
+  endtask
+
+  // Every run ends with the flag clear: runs with pauses of their own clear it after them
+  task automatic end_of_run_gap(output logic [15:0] value);
+    spi_read(STATUS, value);
+    check(!value[6], $sformatf("STATUS reads %04h at the end of the run, adc_gap set", value));
+    $display("[%0.1f ns] adc_gap %0d at the end of the run", now_ns(), value[6]);
+  endtask
+
+  // A gap of the given missing edges and empty core cycles, then STATUS
+  task automatic gap_step(input int edges, input int empty, input string where);
+    adc_gap(edges, empty);
+    $display("[%0.1f ns] gap %s: adc_clk edges left out %0d, core cycles without a sample %0d", now_ns(), where, edges, empty);
+    expect_gap(empty >= 2, $sformatf("after a gap %s (%0d edges left out, %0d core cycles without a sample)", where, edges, empty));
+    if (empty >= 2) begin
+      spi_write(CTRL, 16'h0008);
+    end
   endtask
 
   task automatic finish_compare();

@@ -198,6 +198,8 @@
     join
     expect_register(C_GAIN, 16'h0166, " (spi_sclk stopped in a frame)");
 
+    regs_gap_flag();
+
     // rst_n during a read: spi_miso released at once, the first frame after reset is taken
     fork
       spi_read(ID, value);
@@ -221,7 +223,98 @@
     expect_register(EQ_MU, 16'h0009, " (written in the first frame after reset)");
     expect_register(Y_GAIN, 16'h015E, " (reset value after rst_n)");
     expect_register(CTRL, 16'h0000, " (reset value after rst_n)");
+    expect_gap(1'b0, "after rst_n");
     test_mode_capture();
+  endtask
+
+  // SAMPLE GAP FLAG ON THE BLANKING LEVEL
+  // The datapath is released for the pauses that must be flagged, and a line of its own timing may
+  // then start. A pause is placed only while the port is idle, because a line that a pause catches
+  // near its start can run ahead of its pixels.
+  task automatic regs_gap_flag();
+    case_format = 0;                     // FORMAT at its reset value
+
+    // the monitor rests in ctrl.dp_reset
+    adc_gap(3, 4);
+    expect_gap(1'b0, "after a pause in ctrl.dp_reset");
+
+    // released: one empty cycle is not a gap, two are
+    spi_write(CTRL, 16'h0000);
+    port_quiet = 1'b0;
+    port_state = PORT_IDLE;
+    in_line = 1'b0;
+    #(200.0);
+    wait (!in_line);
+    adc_gap(1, 1);
+    expect_gap(1'b0, "after one core cycle without a sample");
+    wait (!in_line);
+    adc_gap(1, 2);
+    expect_gap(1'b1, "after two core cycles without a sample");
+
+    // only CTRL takes the clear
+    spi_write(FORMAT, 16'h0008);
+    spi_write(STATUS, 16'h0008);
+    spi_write(7'h3F, 16'h0008);
+    expect_gap(1'b1, "after bit 3 written to FORMAT, STATUS and an unlisted address");
+
+    // ctrl.dp_reset keeps the flag, and a clear written with dp_reset set keeps dp_reset
+    spi_write(CTRL, 16'h0001);
+    port_expect_quiet(GRACE_NS);
+    expect_gap(1'b1, "with ctrl.dp_reset set again");
+    spi_write(CTRL, 16'h0009);
+    expect_register(CTRL, 16'h0001, " (gap_clear written with dp_reset)");
+    expect_gap(1'b0, "after a clear in ctrl.dp_reset");
+    adc_gap(2, 3);
+    expect_gap(1'b0, "after a pause in ctrl.dp_reset");
+
+    // a hold that begins right after an empty cycle is no gap either
+    hold_sweep(16'h0001);
+    expect_gap(1'b0, "after ctrl.dp_reset set at twelve phases of the stream");
+    spi_write(CTRL, 16'h0000);
+    port_quiet = 1'b0;
+    port_state = PORT_IDLE;
+    in_line = 1'b0;
+    hold_sweep(16'h0002);
+    expect_gap(1'b0, "after ctrl.adc_reset set at twelve phases of the stream");
+    spi_write(CTRL, 16'h0001);
+    port_expect_quiet(GRACE_NS);
+
+    // a pause that begins in ctrl.dp_reset and ends after its release is not flagged, the next one is
+    paused_write_now(CTRL, 16'h0000);
+    port_quiet = 1'b0;
+    port_state = PORT_IDLE;
+    in_line = 1'b0;
+    expect_gap(1'b0, "after a pause across the release of ctrl.dp_reset");
+    wait (!in_line);
+    adc_gap(2, 3);
+    expect_gap(1'b1, "after three core cycles without a sample");
+
+    // rst_n clears it, checked after the reset below
+    spi_write(CTRL, 16'h0001);
+    port_expect_quiet(GRACE_NS);
+    expect_gap(1'b1, "ahead of rst_n");
+  endtask
+
+  // The stream leaves one empty core cycle in six. The hold is set at twelve phases a core cycle apart,
+  // from the same edge of that pattern each time, so that its first held cycle follows an empty one.
+  // ctrl.adc_reset leaves the port running, and its own lines here are vertical blanking lines, which
+  // carry blanking words whatever the formatter holds.
+  task automatic hold_sweep(input logic [15:0] hold);
+    for (int phase = 0; phase < 12; phase++) begin
+      spi_write(CTRL, 16'h0000);
+      if (hold[0]) begin
+        port_quiet = 1'b0;
+        port_state = PORT_IDLE;
+        in_line = 1'b0;
+      end
+      #(500.0);
+      adc_pattern_start();
+      #(phase * core_period);
+      spi_write(CTRL, hold);
+      if (hold[0]) begin
+        port_expect_quiet(GRACE_NS);
+      end
+    end
   endtask
 
   // TEST MODE
@@ -308,6 +401,7 @@
     finish_compare();
     check_delivered(first + 1, last_compared());
     if (video_format != 0) begin
+      end_of_run_gap(value);
       return;
     end
 
@@ -349,6 +443,7 @@
     check(value == 16'(counted) || value == 16'(counted + 1), $sformatf("LINES reads %0d, %0d lines sent since reset", value, counted));
     check(delivered[reset_line] == 1 && delivered[reset_line + 1] == 1,
           "no line for each source line after rst_n");
+    end_of_run_gap(value);
   endtask
 
   // LOOPS OPEN, OVER THE FRAME END
@@ -356,6 +451,7 @@
   // so lines, levels and adapting taps are compared exactly.
   task automatic test_exact();
     int first;
+    logic [15:0] value;
 
     deadline = 2.0e6;
     setup_case("exact");
@@ -374,6 +470,7 @@
     wait_line_end(line_count - 1);
     finish_compare();
     check_delivered(first + 1, line_count - 3);
+    end_of_run_gap(value);
   endtask
 
   // VLINE a quarter into a source line, ahead of the vertical sync of a broad pulse, reads its number
@@ -414,7 +511,7 @@
     counted = complete_lines;
     spi_read(LINES, value);
     check(value == 16'(counted) || value == 16'(counted + 1), $sformatf("LINES reads %0d, %0d lines sent", value, counted));
-    spi_read(STATUS, value);
+    end_of_run_gap(value);
     check(value[2:0] == 3'b011, $sformatf("STATUS reads %04h, not line and carrier locked", value));
     spi_read(HERROR, value);
     check($signed(value) >= -16 && $signed(value) <= 16, $sformatf("HERROR reads %0d while locked", $signed(value)));
@@ -467,6 +564,7 @@
     end else begin
       fail("no picture word left the port");
     end
+    end_of_run_gap(value);
   endtask
 
   // RESETS ALONE IN MID-TRAFFIC
@@ -507,22 +605,35 @@
     adc_line = event_line(2);
     pause_sample = edge_sample(adc_line) + int'(line_ns(case_format) / 20.0);
     spi_read(STATUS, previous);
+    check(!previous[6], $sformatf("STATUS reads %04h after ctrl.dp_reset and a restart, adc_gap set", previous));
     paused_write(CTRL, 16'h0002, pause_sample);
     adc_frozen = 1'b1;
     spi_read(STATUS, value);
     check(!value[2] && (value[1:0] & previous[1:0]) == previous[1:0],
           $sformatf("STATUS reads %04h during ctrl.adc_reset, %04h before", value, previous));
+
+    // The pause of that write began with samples flowing, so it is a gap, and the reset keeps the flag.
+    // A clear during the reset holds, and so does the release.
+    check(value[6], $sformatf("STATUS reads %04h during ctrl.adc_reset, the pause ahead of it not flagged", value));
+    spi_write(CTRL, 16'h000A);
+    expect_gap(1'b0, "after a clear during ctrl.adc_reset");
     paused_write_now(CTRL, 16'h0000, pause_sample - capture_depth - release_depth);
     wait_line(adc_line + 1);
     wait_drive(edge_sample(adc_line + 1) + 500);
     spi_read(HERROR, value);
     check($signed(value) >= -16 && $signed(value) <= 16,
           $sformatf("HERROR reads %0d after ctrl.adc_reset: samples lost or repeated", $signed(value)));
+    expect_gap(1'b0, "after the release of ctrl.adc_reset");
+
+    // the monitor is armed again: a gap in the front porch after the compared lines
+    wait_drive(edge_sample(adc_line + 5) + PORCH);
+    gap_step(2, 3, "in the front porch after ctrl.adc_reset");
 
     wait_line_end(line_count - 1);
     finish_compare();
     check_delivered(first + 1, first + 3);
     check_delivered(start_line(1) + 1, line_count - 3);
+    end_of_run_gap(value);
   endtask
 
   // MEMORY BIST IN MID-VIDEO
@@ -581,6 +692,7 @@
     check_delivered(restart + 1, restart + 2);
     check_delivered(start_line(2) + 1, line_count - 3);
     check(bist_fail === 1'b0, "bist_fail at the end");
+    end_of_run_gap(value);
   endtask
 
   // ADC CLOCK LOST AND RESTORED
@@ -588,12 +700,14 @@
     int first;
     int lost_line;
     realtime restored;
+    realtime lost_time;
     logic [15:0] value;
 
     deadline = 2.0e6;
     setup_case("adc_loss");
     first = start_line(0);
     expect_register(FORMAT, 16'h0007, " (720p60 written as 7)");
+    expect_gap(1'b0, "after the exact start");
 
     // stop the clock in the middle of a line, with the samples held where they stopped
     lost_line = event_line(0);
@@ -603,11 +717,16 @@
     spacing_high = longint'((line_total(case_format) * 80 + 98) / 99) + 1;
     wait_cycles(64 + 16);
     spi_read(STATUS, value);
-    check(value[2], $sformatf("STATUS reads %04h with the ADC clock lost", value));
+    check(value[2] && value[6], $sformatf("STATUS reads %04h with the ADC clock lost", value));
     wait (!in_line);
     free_run = 1'b1;
     last_sav_word = -1;
-    #(90000.0);
+
+    // every cycle of the loss is a gap, so a clear during it leaves the flag set
+    lost_time = now_ns();
+    spi_write(CTRL, 16'h0008);
+    expect_gap(1'b1, "after a clear with the ADC clock lost", 1'b1);
+    #(90000.0 - (now_ns() - lost_time));
     check(free_run_lines >= 3, $sformatf("%0d free-running lines in 90 us without the ADC clock", free_run_lines));
     adc_stopped = 1'b0;
     restored = now_ns();
@@ -617,14 +736,53 @@
     wait (!in_line);
     free_run = 1'b0;
     spi_read(STATUS, value);
-    check(!value[2], $sformatf("STATUS reads %04h with the ADC clock back", value));
+    check(!value[2] && value[6], $sformatf("STATUS reads %04h with the ADC clock back", value));
+    spi_write(CTRL, 16'h0008);
+    expect_gap(1'b0, "after the clear that follows the loss");
+    loss_gaps(lost_line);
 
     wait_line_end(line_count - 1);
     finish_compare();
     check_delivered(first + 1, first + 2);
     check_delivered(line_count - 5, line_count - 3);
-    spi_read(STATUS, value);
+    end_of_run_gap(value);
     check(value[2:0] == 3'b011, $sformatf("STATUS reads %04h after the ADC clock came back, not locked", value));
+  endtask
+
+  // SAMPLE GAPS AFTER THE LOSS
+  // Source lines lost_line + 2 and + 3 send output lines that are not compared. The pauses stay out of
+  // the sync edge and burst of each line, where the loops act a number of core cycles after a sample.
+  task automatic loss_gaps(input int lost_line);
+    int line;
+    logic [15:0] value;
+    line = lost_line + 2;
+
+    wait_drive(edge_sample(line) + 400);
+    gap_step(1, 1, "in active video");
+    wait_drive(edge_sample(line) + 700);
+    gap_step(1, 2, "in active video");
+    wait_drive(edge_sample(line) + 1050);
+    gap_step(8, 10, "in active video");
+
+    // STATUS is also sampled as the clock returns, where an adc_lost set by mistake would still stand
+    wait_drive(edge_sample(line) + 1400);
+    fork
+      adc_gap(52, 63);
+      begin
+        wait (adc_skip > 0);
+        #(53 * adc_period + 20.0 - (SPI_LEAD + 14 * spi_half));
+        spi_read(STATUS, value);
+        check(value[6] && !value[2], $sformatf("STATUS reads %04h as the clock returns after 63 core cycles without a sample",
+                                               value));
+      end
+    join
+    $display("[%0.1f ns] gap in active video: adc_clk edges left out 52, core cycles without a sample 63", now_ns());
+    spi_write(CTRL, 16'h0008);
+
+    wait_drive(edge_sample(line) + PORCH);
+    gap_step(1, 1, "in the front porch");
+    wait_drive(edge_sample(line + 1) + PORCH);
+    gap_step(2, 3, "in the front porch");
   endtask
 
   // ADC CLOCK RETURNS AT SEVERAL POSITIONS
@@ -686,6 +844,7 @@
       free_before = free_run_lines;
       closed_before = free_closed_lines;
       spi_read(STATUS, previous);
+      check(!previous[6], $sformatf("STATUS reads %04h before the ADC clock stops, adc_gap not cleared", previous));
       wait_drive(edge_sample(index) + int'(returns[number].stop_h * 1000.0 / 74.25 / 10.0));
       adc_stopped = 1'b1;
       stopped[number] = now_ns();
@@ -705,7 +864,7 @@
         begin
           #(700.0);
           spi_read(STATUS, value);
-          check(value[2], $sformatf("STATUS reads %04h with the ADC clock lost", value));
+          check(value[2] && value[6], $sformatf("STATUS reads %04h with the ADC clock lost", value));
         end
         begin
           if (returns[number].anchor != AFTER_STOP) begin
@@ -748,9 +907,14 @@
       end
       wait_line(index + 1);
       spi_read(STATUS, value);
-      check(!value[2] && (value[1:0] & previous[1:0]) == previous[1:0],
+      check(!value[2] && value[6] && (value[1:0] & previous[1:0]) == previous[1:0],
             $sformatf("STATUS reads %04h after the ADC clock came back, %04h before it stopped", value, previous));
+      spi_write(CTRL, 16'h0008);
     end
+
+    // the last stop is under the clock monitor and sets adc_gap alone
+    expect_gap(1'b1, "after a stop of 300 ns");
+    spi_write(CTRL, 16'h0008);
 
     wait_line_end(line_count - 1);
     finish_compare();
@@ -773,4 +937,5 @@
     end
     check_delivered(event_line(6) + 1, line_count - 3);
     $display("lines started %0.1f to %0.1f ns after their sync edge", latency_low, latency_high);
+    end_of_run_gap(value);
   endtask

@@ -180,7 +180,8 @@ def probe_state(samples, start, regs, stop, index):
     state = decoder.state()
     hstep = state["HSTEP"]
     cfreq = state["CFREQ"]
-    values = {"STATUS": int(state["h_locked"]) | int(state["c_locked"]) << 1, "HERROR": state["HERROR"],
+    status = int(state["h_locked"]) | int(state["c_locked"]) << 1 | int(state["adc_gap"]) << 6
+    values = {"STATUS": status, "HERROR": state["HERROR"],
               "HSTEP_LO": hstep & 0xFFFF, "HSTEP_HI": hstep >> 16,
               "CFREQ_LO": cfreq & 0xFFFF, "CFREQ_HI": cfreq >> 16, "BURST_AMP": state["BURST_AMP"],
               "CHROMA_GAIN": state["CHROMA_GAIN"], "SLICE": state["SLICE"], "TIP": state["TIP"],

@@ -72,6 +72,7 @@ module spi_reg_tb;
   logic [11:0] c_gain;
 
   logic [5:0]  status_bits = '0;
+  logic        adc_gap_event = 1'b0;
   logic [5:0]  fail_map = '0;
   logic [15:0] lines_out = 16'h1234;
   logic [15:0] herror = 16'hFEDC;
@@ -132,6 +133,7 @@ module spi_reg_tb;
     .h_locked      (status_bits[0]),
     .c_locked      (status_bits[1]),
     .adc_lost      (status_bits[2]),
+    .adc_gap_event (adc_gap_event),
     .bist_busy     (status_bits[3]),
     .bist_done     (status_bits[4]),
     .bist_fail     (status_bits[5]),
@@ -199,6 +201,59 @@ module spi_reg_tb;
       start_pulses++;
     end
   end
+
+  // Gap events, placed against the cycle in which the core applies a CTRL write with bit 3 set
+  typedef enum int {GAP_NONE, GAP_IN_CLEAR, GAP_UP_TO_CLEAR, GAP_AFTER_CLEAR, GAP_ALWAYS} gap_mode_t;
+
+  gap_mode_t gap_mode = GAP_NONE;
+  bit        clear_cycle;
+  bit        clear_seen = 1'b0;
+  bit        clear_last = 1'b0;
+  int        gap_events = 0;
+  int        clear_cycles = 0;
+
+  always @(negedge core_clk) begin
+    clear_cycle = reg_wr_en && reg_wr_addr == REG_CTRL && reg_wr_data[3];
+    case (gap_mode)
+      GAP_IN_CLEAR:    adc_gap_event = clear_cycle;
+      GAP_UP_TO_CLEAR: adc_gap_event = !clear_cycle && !clear_seen;
+      GAP_AFTER_CLEAR: adc_gap_event = clear_last;
+      GAP_ALWAYS:      adc_gap_event = 1'b1;
+      default:         adc_gap_event = 1'b0;
+    endcase
+    if (adc_gap_event) begin
+      gap_events++;
+    end
+    if (clear_cycle) begin
+      clear_seen = 1'b1;
+      clear_cycles++;
+    end
+    clear_last = clear_cycle;
+  end
+
+  task automatic gap_pulse();
+    @(negedge core_clk);
+    gap_mode = GAP_ALWAYS;
+    @(negedge core_clk);
+    gap_mode = GAP_NONE;
+    @(negedge core_clk);
+  endtask
+
+  // A CTRL write with the gap events placed by mode; returns the events and the cycles of clears
+  task automatic ctrl_write(input gap_mode_t mode, input logic [15:0] data, output int events, output int clears);
+    @(negedge core_clk);
+    clear_seen = 1'b0;
+    clear_last = 1'b0;
+    gap_events = 0;
+    clear_cycles = 0;
+    gap_mode = mode;
+    write_reg(REG_CTRL, data);
+    @(negedge core_clk);
+    gap_mode = GAP_NONE;
+    @(negedge core_clk);
+    events = gap_events;
+    clears = clear_cycles;
+  endtask
 
   // SPI HOST
   realtime edge8_time;
@@ -277,6 +332,8 @@ module spi_reg_tb;
   logic [15:0] again;
   int pulses;
   int starts;
+  int events;
+  int clears;
 
   initial begin
     // Reset with the part selected: MISO stays released
@@ -414,6 +471,75 @@ module spi_reg_tb;
     check_reg(REG_Y_GAIN, 16'h0333, "Y_GAIN after a write and a cut frame");
     section("cut frames");
 
+    // Sample gap flag
+    status_bits = '0;
+    write_reg(REG_CTRL, 16'h0000);
+    check_reg(REG_STATUS, 16'h0000, "STATUS before a gap");
+    gap_pulse();
+    check_reg(REG_STATUS, 16'h0040, "adc_gap after one gap event");
+    status_bits = 6'b100101;
+    check_reg(REG_STATUS, 16'h0065, "adc_gap beside the other status bits");
+    status_bits = '0;
+    check_reg(REG_STATUS, 16'h0040, "adc_gap held");
+    section("sample gap flag set");
+
+    // Writes that leave it set
+    write_reg(REG_CTRL, 16'h0003);
+    check(dp_reset && adc_reset, "CTRL reset bits set");
+    check_reg(REG_STATUS, 16'h0040, "adc_gap kept over ctrl.dp_reset and ctrl.adc_reset");
+    write_reg(REG_CTRL, 16'h0000);
+    check_reg(REG_STATUS, 16'h0040, "adc_gap kept over the reset release");
+    starts = start_pulses;
+    write_reg(REG_CTRL, 16'h0004);
+    check(start_pulses == starts + 1, "bist_start pulse");
+    check_reg(REG_STATUS, 16'h0040, "adc_gap kept over bist_start");
+    write_reg(REG_LOOP, 16'h000A);
+    write_reg(REG_FORMAT, 16'h0008);
+    write_reg(REG_STATUS, 16'hFFFF);
+    write_reg(7'h3F, 16'h0008);
+    check_reg(REG_STATUS, 16'h0040, "adc_gap kept over bit 3 written to other addresses");
+    check_reg(REG_FORMAT, 16'h0000, "FORMAT written with bit 3");
+    section("sample gap flag kept");
+
+    // Clears, with the CTRL bits written at the same time
+    ctrl_write(GAP_NONE, 16'h000B, events, clears);
+    check(clears == 1 && events == 0, $sformatf("clear alone: %0d clear cycles, %0d events", clears, events));
+    check(dp_reset && adc_reset, "the clear writes dp_reset and adc_reset as 1");
+    check_reg(REG_CTRL, 16'h0003, "gap_clear reads 0");
+    check_reg(REG_STATUS, 16'h0000, "adc_gap cleared");
+    ctrl_write(GAP_NONE, 16'h0009, events, clears);
+    check(dp_reset && !adc_reset, "the clear writes adc_reset as 0");
+    check_reg(REG_STATUS, 16'h0000, "clear of a clear flag");
+    check_reg(REG_CTRL, 16'h0001, "CTRL after a clear with dp_reset");
+
+    ctrl_write(GAP_IN_CLEAR, 16'h0008, events, clears);
+    check(clears == 1 && events == 1, $sformatf("gap in the clear cycle: %0d clear cycles, %0d events", clears, events));
+    check(!dp_reset && !adc_reset, "the clear writes both reset bits as 0");
+    check_reg(REG_STATUS, 16'h0040, "gap event in the cycle of the clear sets adc_gap again");
+
+    ctrl_write(GAP_UP_TO_CLEAR, 16'h000A, events, clears);
+    check(clears == 1 && events > 10, $sformatf("gap up to the clear: %0d clear cycles, %0d events", clears, events));
+    check(!dp_reset && adc_reset, "the clear writes adc_reset as 1");
+    check_reg(REG_STATUS, 16'h0000, "gap events up to the cycle before the clear are cleared");
+
+    ctrl_write(GAP_AFTER_CLEAR, 16'h0008, events, clears);
+    check(clears == 1 && events == 1, $sformatf("gap after the clear: %0d clear cycles, %0d events", clears, events));
+    check_reg(REG_STATUS, 16'h0040, "gap event in the cycle after the clear");
+
+    ctrl_write(GAP_ALWAYS, 16'h0008, events, clears);
+    check(clears == 1, "one clear cycle during a pause");
+    check_reg(REG_STATUS, 16'h0040, "clear during a pause leaves adc_gap set");
+    check_reg(REG_STATUS, 16'h0040, "adc_gap held after the pause");
+
+    starts = start_pulses;
+    ctrl_write(GAP_NONE, 16'h000C, events, clears);
+    check(start_pulses == starts + 1, "bist_start and gap_clear in one write");
+    check_reg(REG_STATUS, 16'h0000, "adc_gap cleared with bist_start");
+    check_reg(REG_CTRL, 16'h0000, "CTRL after bist_start and gap_clear");
+    gap_pulse();
+    check_reg(REG_STATUS, 16'h0040, "adc_gap set before rst_n");
+    section("sample gap flag clear");
+
     // Reset in mid-frame, then a write in the first frame after it
     spi_cs_n_pad = 1'b0;
     spi_mosi_pad = 1'b1;
@@ -436,6 +562,7 @@ module spi_reg_tb;
     check_reg(REG_C_GAIN, 16'h0777, "C_GAIN written in the first frame after reset");
     check_reg(REG_Y_GAIN, 16'h015E, "Y_GAIN back at reset");
     check_reg(REG_LOOP, 16'h000B, "LOOP back at reset");
+    check_reg(REG_STATUS, 16'h0000, "adc_gap cleared by rst_n");
     section("reset in mid-frame");
 
     if (errors == 0) begin
