@@ -193,3 +193,8 @@ Later cases
      - serious
      - Before each antenna repair the decap within 25 um of every failing pin is taken out (``flow/decap_room.tcl``), and decap stays out of the rows in front of each SRAM's pin edge, up to 60 um from the macro (``flow/route_detail.tcl``).
      - run R13: every antenna round of the flow ends at 0 nets, and sign-off ``antenna`` and ``electrical`` (28 of 28) pass
+   * - L18
+     - A pause of ``adc_clk`` shorter than the clock monitor's 64 cycles damages the output line in progress, and release 1.2 gave the host no sign of it, so a DVR host could neither count nor conceal such lines (release 1.2's known limitations).
+     - moderate
+     - The sticky ``STATUS.adc_gap`` flags the second core cycle in a row without a sample, with a write-1 clear in ``CTRL`` bit 3 (*Hastingsite-VDEC interface*, ADC sample gaps), made on release 1.2's spare cells (``eco/adc_gap.tcl``, run E3). A single missing ``adc_clk`` edge is caught in about 40% of phases only.
+     - ``adc_gap_tb`` and ``spi_reg_tb`` unit benches (gaps of 1, 2, 10, 63 and 64 or more core cycles, an event in the cycle of the clear, the resets and the re-arm); ``+test=regs``, ``+test=resets`` and ``+test=adc_loss`` (pauses in active video and the front porch, the clear, ``ctrl.adc_reset`` and ``ctrl.dp_reset``); ``make gap-streams`` at ADC periods of 9.998 and 10.002 ns; sign-off ``gatesim``, ``rtl`` and ``equiv`` on the ECO's database (run R14)

@@ -2,14 +2,16 @@
 # The sample gap monitor sits in group g04 beside the FIFO's rd_valid register, the sticky flag and its
 # read in group g46 beside the SPI read data. The gap event runs about 1.7 mm between them, active low,
 # through one repeater in group g25. All ties of a group are low, so an input left open reads 0.
+# The dp_clear register resets to 1, so synthesis keeps it inverted in a reset-to-0 flop, and its net
+# _00000_ carries ~rd_clear.
 set valid u_core.adc_valid
-set adc_reset [eco_tap u_core.adc_reset spare_g04_nor2_0]
-set dp_clear [eco_tap _00000_ spare_g04_nor2_0]
+set adc_reset [eco_tap u_core.adc_reset spare_g04_mux2_0]
+set dp_clear_n [eco_tap _00000_ spare_g04_mux2_0]
 
 # SAMPLE GAP MONITOR (u_adc_fifo)
 eco_take spare_g04_flop_0                    ;# gap_armed
 eco_take spare_g04_flop_1                    ;# gap_empty
-eco_take spare_g04_nor2_0                    ;# ~(rd_reset | rd_clear)
+eco_take spare_g04_mux2_0                    ;# ~(rd_reset | rd_clear) = rd_reset ? 0 : ~rd_clear, A1 at its low tie
 eco_take spare_g04_o21ai_0                   ;# ~((gap_armed | rd_valid) & ~(rd_reset | rd_clear))
 eco_take spare_g04_inv_0                     ;# gap_armed next state
 eco_take spare_g04_nand2_0                   ;# ~(~(rd_reset | rd_clear) & gap_armed)
@@ -31,9 +33,9 @@ eco_new_net eco_gap_event_n
 eco_new_net eco_gap_event_n_g04
 eco_new_net eco_gap_event_n_g25
 
-eco_connect spare_g04_nor2_0 A $adc_reset
-eco_connect spare_g04_nor2_0 B $dp_clear
-eco_connect spare_g04_nor2_0 Y eco_gap_run
+eco_connect spare_g04_mux2_0 S $adc_reset
+eco_connect spare_g04_mux2_0 A0 $dp_clear_n
+eco_connect spare_g04_mux2_0 X eco_gap_run
 
 eco_connect spare_g04_o21ai_0 A1 u_core.u_adc_fifo.gap_armed
 eco_connect spare_g04_o21ai_0 A2 $valid
