@@ -447,6 +447,10 @@ The bound comes from the clocks. ``adc_clk`` is 100 MHz and ``core_clk`` 120 MHz
      - 3.6
      - 2 or 3
      - set
+   * - 3 to 52
+     - 4.8 to 63.6
+     - 3 to 63
+     - set, ``adc_lost`` clear
    * - 54 or more
      - 66 or more
      - 65 or more
@@ -457,8 +461,8 @@ Rules:
 - The flag is set on the second core cycle in a row without a sample. It is set within three core cycles of the pause.
 - It stays set until ``rst_n`` or a write of 1 to ``CTRL`` bit 3. That write also writes ``CTRL`` bits 0 and 1, so the host writes them at their current values.
 - A gap in the cycle in which the clear is applied sets the flag again. While a pause lasts, every cycle without a sample is a new gap, so a clear during a pause or a loss of the clock leaves the flag set.
-- The monitor rests while ``ctrl.adc_reset``, ``ctrl.dp_reset`` or a BIST run holds the FIFO or the datapath, and after ``rst_n`` or any of them until the first sample is read. A pause that begins in that time is not flagged. ``ctrl.adc_reset`` neither sets nor clears the flag.
-- A pause of 64 or more core cycles sets both flags. ``adc_lost`` clears itself when the clock returns, and ``adc_gap`` stays set.
+- The monitor rests while ``ctrl.adc_reset``, ``ctrl.dp_reset`` or a BIST run holds the FIFO or the datapath, and after ``rst_n`` or any of them until the first sample is read. A pause that begins in that time is not flagged, and one whose second empty cycle comes before the hold takes effect is. ``ctrl.adc_reset`` neither sets nor clears the flag.
+- A pause of 64 or more core cycles without an ``adc_clk`` edge sets both flags, which takes 53 missing edges in some phases and 54 in all. ``adc_lost`` clears itself when the clock returns, and ``adc_gap`` stays set.
 
 The ADC converts on its clock, so one missing edge is one missing sample. Every later sample of the line then stands one ADC period late against the resampler's step, and the rest of the line moves by 0.74 grid samples. One missing edge is therefore the shortest pause that damages video. In blanking it moves the next sync edge against the line lock. The flag catches it only when the missing write falls where the spacing reads 3 cycles, in about 40% of phases, and catches every pause of two or more missing edges.
 

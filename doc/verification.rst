@@ -73,55 +73,55 @@ All runs are 720p60 unless noted. Times are simulated time and CPU time on the R
    * - ``+test=regs``
      - register map with the ADC on a constant blanking level
      - reset values; writable and reserved bits with four patterns; ``EQ_TAPS`` found from which taps take a write, higher taps read 0; ``HSTEP`` and ``CFREQ`` staging, commit, high write alone and capture on a low read; read-only and unlisted addresses (all up to 3F, and a sample above) read 0 and change nothing; a frame cut short after 20 and 31 bits is discarded while the write before it stands; the next frame counts; frames at 1 MHz and with ``spi_sclk`` stopped; ``STATUS.adc_gap`` on the blanking level (Sample gaps); ``rst_n`` in read data releases ``spi_miso`` at once and clears ``adc_gap``; a write in the first frame after ``rst_n``; then ``test_mode`` set, with blanking level on ``adc_data`` around every rising ``core_clk`` edge and white around every falling one, and ``VLINE`` written in the one frame that the SPI logic then takes after ``rst_n``: the first active line that leaves the port is black in all 1,920 pixels
-     - @regs@
+     - 0.82 ms, 1.92 s
    * - ``+test=lock +fmt=0``
      - 1080p25 colour bars, then ``rst_n`` in mid-traffic
      - 5 lines against the model; after ``rst_n`` rises 50 ns before a sync edge, the first frame writes ``Y_GAIN``, reset values read back, the first two source lines each send one line, ``LINES`` counts them
-     - @lock0@
+     - 0.45 ms, 0.89 s
    * - ``+test=lock +fmt=1``
      - 720p25 colour bars, started with the line lock unlocked and the first sync edge at ``h = 512``, ``LOOP = 000A``
      - the snap at the first edge; 5 lines against the model, last pixels included
-     - @lock1@
+     - 0.42 ms, 0.93 s
    * - ``+test=lock +fmt=2``
      - 720p30 colour bars
      - 5 lines against the model, last pixels included
-     - @lock2@
+     - 0.39 ms, 0.96 s
    * - ``+test=lock +fmt=3``
      - 720p50 colour bars with one line 136 grid samples long
      - the snap to the late edge and the burst measurement ahead of it; 7 lines against the model
-     - @lock3@
+     - 0.29 ms, 0.40 s
    * - ``+test=workload``
      - sustained 720p60 from line 740 over the frame end to line 30, started locked
      - one output line for every source line, blanking lines included; ``FIGURE lines_per_ms``; 10 lines against the model; ``V`` across the frame end and vertical sync; ``VLINE`` read a quarter into source lines 749, 750, 1 and 2 gives their numbers; ``STATUS`` locked, ``HERROR`` within 16, ``LINES``
-     - @workload@
+     - 1.0 ms, 1.70 s
    * - ``+test=exact``
      - 1080p25 colour bars from line 1114 over the frame end to line 7, ``LOOP = 000C`` (equalizer adapting, comb adaptive, both closed loops open)
      - 8 lines equal to the model word for word; ``STATUS``, ``HERROR``, ``HSTEP``, ``CFREQ``, ``BURST_AMP``, ``CHROMA_GAIN``, ``SLICE``, ``TIP``, ``BLANK`` and the six taps equal to the model state after the windows of lines 1123 and 5 (read from 400 ADC samples after the sync edge, and done 1 us before the next one); ``VLINE`` in lines 1124, 1125, 1 and 2; one output line for every source line
-     - @exact@
+     - 0.74 ms, 1.55 s
    * - ``+test=virus``
      - power virus: alternate black and white pixels, saturated chroma changing every pair, inverted every line, through a cable, ``LOOP = 000F`` with trained taps written, active lines only; the source starts right after the register writes, and the status and taps are read back while the video still runs
      - one output line per source line, line lock, every tap below ``EQ_TAPS`` moved from its written value and the taps above read 0, under 50,000 core cycles (49,141); prints ``FIGURE full_activity_ns`` at the first picture word (84,678 ns), from which sign-off takes power and IR
-     - @virus@
+     - 0.41 ms, 0.81 s
    * - ``+test=resets``
      - ``spi_cs_n``, ``ctrl.dp_reset`` and ``ctrl.adc_reset`` alone in mid-traffic
      - frames cut short during video; ``ctrl.dp_reset`` in active video gives blanking without codes and, after an exact restart, lines against the model; ``ctrl.adc_reset`` in active video keeps ``adc_lost`` clear and the lock, the stream resumes without a repeated, stale or extra sample (``HERROR`` within 16, the line with the resumed samples at the comb's centre and three more against the model); no line lost outside the resets; the pause of the ``ctrl.adc_reset`` write sets ``adc_gap``, the reset keeps it, a clear written as ``000A`` during the reset holds through the release, and a later gap is flagged again
-     - @resets@
+     - 0.51 ms, 1.13 s
    * - ``+test=bist``
      - BIST once before video, from the pad in mid-video and from the register in mid-video
      - run length 5,130 to 5,210 cycles, later runs within 3 of the first; ``bist_done`` low from the start, high at the end, ``bist_fail`` low; ``STATUS`` busy during and done after, ``BIST`` 0; blanking without codes during; a pad start, a second register start and ``ctrl.dp_reset`` during a run give one run and keep the datapath in reset; ``CTRL`` bit 2 reads 0; lines against the model after each run
-     - @bist@
+     - 0.62 ms, 1.70 s
    * - ``+test=adc_loss``
      - ``adc_clk`` stopped in mid-line for 90 us, ``FORMAT`` written as 7
      - ``FORMAT`` 7 acts as 720p60; ``STATUS.adc_lost`` set and cleared again, ``adc_gap`` set with it, still set after a clear during the loss and after the return; at least three free-running lines, complete, black, 1,332 to 1,335 words apart, with ``V`` from the continued line numbers; six gaps under the clock monitor after the return (Sample gaps); lines against the model after the clock returns, and both locks held
-     - @adc_loss@
+     - 0.41 ms, 0.88 s
    * - ``+test=adc_return``
      - ``adc_clk`` stopped seven times with the samples held, and brought back at a different place each time (table below)
      - ``STATUS.adc_lost`` set during each loss and clear after it, ``adc_gap`` set during each loss and after it, and cleared before the next stop, the 300 ns stop setting ``adc_gap`` alone; locks kept; every free-running line complete and black; no free-running line once the port has finished the line in progress at the return; every line at source timing from then on; a source line that starts while the port is idle sends one line, one that starts during a free-running line sends none; two or three lines against the model after each return
-     - @adc_return@
+     - 0.93 ms, 2.13 s
 
 Every run reads ``STATUS`` at its end and requires ``adc_gap`` clear. The runs that pause ``adc_clk`` while samples flow clear the flag after their checks, and ``+test=regs`` reads it after its last ``rst_n``, since the SPI logic takes a single frame in test mode.
 
-The twelve runs, which is the most that the sign-off bench takes, need @total@ s of CPU together in the sign-off bench step on a loaded machine.
+The twelve runs, which is the most that the sign-off bench takes, need about 15 s of CPU together in the sign-off bench step on a loaded machine.
 
 ADC clock returns
 ~~~~~~~~~~~~~~~~~
@@ -374,7 +374,7 @@ Case files
 Coverage
 --------
 
-``signoff run signoff/vdec_chip.toml --only lock,design,bench,coverage,mutants`` with the twelve runs, on commit ``bd89675`` with this bench, counts 1,972 of 2,006 RTL lines (98.3%) and 1,011 of 1,031 branches (98.1%) against bars of 90%. The eleven runs before ``+test=adc_return`` and the test-mode part of ``+test=regs`` gave 98.3% and 97.9% on the RTL before that commit. No exclusion is used.
+``signoff run signoff/vdec_chip.toml --only lock,design,bench,coverage,mutants`` with the twelve runs, on the RTL of commit ``8ad40d6`` (``STATUS.adc_gap``) with this bench, counts 1,988 of 2,022 RTL lines (98.3%) and 1,015 of 1,035 branches (98.1%) against bars of 90%. Every line and branch of the gap monitor and the flag is reached. On commit ``bd89675`` the bench before the flag gave 1,972 of 2,006 lines and 1,011 of 1,031 branches. No exclusion is used.
 
 The 20 branches not reached are:
 
@@ -399,7 +399,7 @@ In control logic:
 - ``rtl/video_out.sv:48``, ``tick`` inverted. The port then takes each word one core cycle earlier, the word order is unchanged, and the interface states no latency from the source to the port at that resolution.
 - ``rtl/vdec_pkg.sv:14``, ``fmt_line_total`` of 1080p25 taken as 1650 in ``video_timing``. There it only adds to ``h`` when a snap moves it below zero, which needs a 1080p25 edge within about seven samples of the line end and more than eight samples off. No run starts unlocked at 1080p25.
 
-The draw holds no mutant of the gap monitor in ``adc_fifo`` or of the flag in ``reg_file``, so we changed that code by hand, one change at a time in a copy of the RTL, and ran the sign-off bench and the two unit benches on it:
+The draw holds no mutant of the gap monitor in ``adc_fifo`` or of the flag in ``reg_file``, so we changed that code by hand, one change at a time in a copy of the RTL, and ran the twelve runs of the bench and the two unit benches on it:
 
 .. list-table::
    :header-rows: 1

@@ -30,7 +30,8 @@ So the monitor went into group ``g04``, 123 um from ``rd_valid``'s register, the
 group ``g46``, 95 um from ``spi_rd_data[6]``'s register, and the event crosses between them active low
 through the ``sg13g2_buf_4`` of ``g04`` and a repeater in ``g25``. All of a group's ties are low, so an
 input left open reads 0. This lets an ``xnor2`` serve as an inverter, an ``o21ai`` as a nand and a ``mux2``
-as an and.
+as an and. The ``dp_clear`` register resets to 1, so synthesis keeps it inverted in a reset-to-0 flop, and
+its net ``_00000_`` carries ``~rd_clear``.
 
 .. list-table::
    :header-rows: 1
@@ -44,9 +45,9 @@ as an and.
    * - ``spare_g04_flop_1``
      - ``sg13g2_sdfrbpq_1``
      - ``gap_empty``
-   * - ``spare_g04_nor2_0``
-     - ``sg13g2_nor2_1``
-     - ``~(rd_reset | rd_clear)``
+   * - ``spare_g04_mux2_0``
+     - ``sg13g2_mux2_1``
+     - ``~(rd_reset | rd_clear)``, as ``rd_reset ? 0 : ~rd_clear``
    * - ``spare_g04_o21ai_0``
      - ``sg13g2_o21ai_1``
      - ``~((gap_armed | rd_valid) & ~(rd_reset | rd_clear))``

@@ -40,6 +40,9 @@ step unit bash tests/unit/run.sh
 step bench signoff_ok build/ci/bench.log signoff run signoff/vdec_chip.toml -j 8 --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci-bench
 
+# ADC CLOCK TOLERANCE
+step gap-streams make gap-streams
+
 # FOUR-STATE RESET SIMULATION
 step fourstate make fourstate
 step fourstate-bad make fourstate-bad
