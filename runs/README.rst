@@ -302,3 +302,27 @@ Function runs:
      - ``fbda4e1``
      - ``.ci/run`` in a clean clone with an empty build folder, after the stamp change in ``flow/flow.mk``
      - 7 steps passed in 32 minutes, beside T1; no stamp's temporary file left behind. Before the change, 240 makes of one stamp run eight at a time (a scratch makefile, not committed) failed 210 times on the shared ``.new`` file; after it, 0
+   * - B1
+     - ``f0b659c`` (``make base``), release 1.2's commit ``94c2df9`` built
+     - release 1.2 rebuilt by ``make base`` in a clean clone with an empty build folder, at 8 threads
+     - the final database in 3 h 49 min beside other runs; ``1_synth.v``, ``3_place.odb``, ``6_final.odb``, ``6_final.def`` and ``6_final.v`` equal run R13's byte for byte (``runs/r13_final.sha256``), and so do ``2_floorplan.odb`` and ``4_groute.odb``
+   * - E3a
+     - ``95695c5``
+     - ``make eco-final`` with ``eco/adc_gap.tcl`` on R13's database (``runs/e3_adc_gap_eco.rst``)
+     - stopped in the stage: the reroute of ``reg_wr_data[3]``'s fanout net ``net4028`` broke the antenna rule at ``_51415_/B`` (Metal4, cumulative ratio 219 against 200)
+   * - E3b
+     - ``dd16265``
+     - E3a with ``reg_wr_data[3]`` taken at its register, the stage pinned to 4 threads
+     - routed clean, 0 antenna faults; 12 sign-off checks without the bench pass, ``frozen`` with 0 cells changed and 49 nets rerouted, worst slack 0.059 and 0.051 ns; then the command's ``equiv`` check in R14's first start found ``gap_armed`` and ``gap_empty`` differing from the synthesised RTL, because ``dp_clear``'s register holds the inverted value and its net was used as ``rd_clear``
+   * - E3c
+     - ``a889c26``
+     - E3b with the run term from a ``mux2`` on ``dp_clear``'s inverted net, inside run R14
+     - routed clean (129, 10, 14, 0 violations), 0 antenna faults, 19 spares, 40 nets routed again with 3,563 um more wire; its ``9_eco.odb`` from two folders was identical for E3b, so the stage repeats exactly at its pinned thread count
+   * - G1
+     - ``157f11b`` (bench), release 1.2's final netlist
+     - the command's ``gatesim`` with the new bench on R13's final netlist, and on the synthesised netlist of the new RTL
+     - on R13's netlist the four runs with gap cases fail from every start (``regs``: "STATUS reads 0000 after two core cycles without a sample, expected adc_gap 1 and adc_lost 0"; ``resets``, ``adc_loss``, ``adc_return``), and the other eight pass; on the new RTL's netlist all twelve pass (20 of 24 items)
+   * - H4
+     - ``a889c26``
+     - ``make handoff`` on the ECO's final database (run R14's build folder)
+     - every view written and checked (``build/handoff/MANIFEST``): GDS, LEF, Liberty by corner (clock to ``vout_data[0]`` at 10 pF 9.711, 5.989 and 4.061 ns at slow, typical and fast, as in H3), netlists with and without supplies (80,646 cells: 80,575 standard cells, 65 pads, 6 SRAMs; the ECO adds no cell), SPEF by corner, SDC by mode, and the virus SAIF simulated again on the ECO's netlist

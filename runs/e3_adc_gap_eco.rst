@@ -126,72 +126,29 @@ at its register, whose net had one load 3 um away, and pins the stage to 4 threa
 result depends on its thread count.
 
 E3b then routed clean: 19 spares taken, 40 nets routed again, the detailed route at 0 violations after
-three iterations (122, 17, 0), and 0 antenna faults on the rerouted nets or elsewhere. The nets routed again
-carry 6,057.5 um of wire against 2,531.0 um before, 3,526.5 um more (``make eco-paths``). The event takes
-929 um from ``g04`` to ``g25`` and 564 um on to ``g46``, and the tap of ``dp_clear`` adds 580 um.
+three iterations (122, 17, 0), and 0 antenna faults on the rerouted nets or elsewhere. The sign-off checks
+that need no bench passed, 12 of 12, with ``frozen`` at 0 cells added, removed, resized or moved. The first
+start of run R14 then failed the command's ``equiv`` check:
 
-Sign-off of E3b's checks that do not need the bench (``--only lock,frozen,placement,routing,antenna,
-corners,parasitics,slack,clocks,electrical,structure,crossings``): 12 of 12 pass.
+::
 
-.. list-table::
-   :header-rows: 1
+    FAIL  equiv        5 of 6 items passed, 1332 s
+            fail registers: 2 of 4656 registers' next states differ from the synthesised netlist:
+            u_core.u_adc_fifo.gap_armed, u_core.u_adc_fifo.gap_empty
 
-   * - figure
-     - release 1.2 (R13)
-     - E3b
-   * - ``frozen``: cells added, removed, resized, moved
-     - 
-     - 0, 0, 0, 0 (keep ``base_layers``, ``pins``, ``outline``)
-   * - ``frozen``: nets rerouted
-     - 
-     - 49 (the 40 touched and 9 that the router moved)
-   * - worst setup, slow corner, ``func`` and ``bist`` (ns)
-     - 0.059
-     - 0.059
-   * - worst setup, slow corner, ``shift`` (ns)
-     - 0.867
-     - 0.867
-   * - worst setup, typical and fast, ``func`` (ns)
-     - 2.177 and 2.850
-     - 2.177 and 2.850
-   * - worst hold, slow, typical and fast (ns)
-     - 0.256, 0.138, 0.051
-     - 0.256, 0.139, 0.051
-   * - core-clock skew, slow and fast (ns)
-     - 0.523 and 0.233
-     - 0.522 and 0.232
-   * - core-clock insertion, slow (ns)
-     - 2.483 to 3.006
-     - 2.483 to 3.005
-   * - core-clock sinks
-     - 4,483
-     - 4,486
-   * - electrical, slew, capacitance and fanout
-     - 28 of 28
-     - 28 of 28
+The ``dp_clear`` register resets to 1, and the kit has no flop with a set, so synthesis keeps the inverted
+value in a reset-to-0 flop. Its net ``_00000_`` carries ``~rd_clear``, and E3b's ``nor2`` used it as
+``rd_clear``. E3c takes the run term from a ``mux2`` instead, ``rd_reset ? 0 : _00000_``, with its second
+data input at the low tie. An exhaustive check of the mapped gates against the RTL's next states, over the
+eleven inputs with the tapped nets' polarities, gave no mismatch, and ``equiv`` then passed in R14.
 
-The chip's worst paths are those of release 1.2 and did not move by more than 0.001 ns. The new paths have
-margin everywhere (``make eco-paths``, worst over the spares in use):
+E3c (inside run R14, from commit ``a889c26``) routed clean as well: 129, 10, 14 and 0 violations, 0 antenna
+faults. The nets routed again carry 6,093.8 um of wire against 2,531.0 um before, 3,562.8 um more
+(``scripts/eco_wires.py``). The event takes 929 um from ``g04`` to ``g25`` and 564 um on to ``g46``, and
+the tap of ``dp_clear`` adds 563 um. E3b's stage, run in two build folders from the same inputs, wrote
+byte-identical databases, so the stage repeats exactly at its pinned thread count.
 
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - setup ``func``/``bist``
-     - setup ``shift``
-     - hold, every mode
-   * - slow
-     - 2.780 (into ``spi_rd_data[6]``)
-     - 34.447
-     - 0.692 (``gap_armed`` to itself)
-   * - typical
-     - 4.957
-     - 36.624
-     - 0.410
-   * - fast
-     - 6.187
-     - 37.854
-     - 0.246
+RELEASE_TABLES
 
 The layout picture ``runs/e3_layout.png`` draws the spares in use in red, with a line from each new or
 changed net's driver to each spare load.
@@ -199,9 +156,9 @@ changed net's driver to each spare load.
 Faults left to scan
 -------------------
 
-The 19 spares have 65 signal pins, so 130 stuck-at faults. Scan captures only what reaches a scan flop
+The 19 spares have 66 signal pins, so 132 stuck-at faults. Scan captures only what reaches a scan flop
 without a value from the three new flops, which scan can neither load nor observe. That leaves 8 faults
 that scan can test: both faults on the old next state's input of ``spare_g46_a21oi_0``, on its output, and
 on the input and output of ``spare_g46_inv_0``, each seen with ``rd_pending`` low at ``spi_rd_data[6]``.
-The other 122 are not tested by scan. The flag's function is covered by the bench on the final netlist
+The other 124 are not tested by scan. The flag's function is covered by the bench on the final netlist
 instead (``gatesim``).
