@@ -176,6 +176,16 @@ One row for each run that decided something, and a record of each beside this ta
      - 0
      - router 0, ``antenna`` passes; DRC 0, LVS 26 of 26
      - 56.7%
+   * - R14
+     - commit ``a889c26``, new RTL with ``STATUS.adc_gap``; release 1.2's base (R13's database) with the metal-only change E3c
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone: the change, its GDS, then the command with ``frozen`` against the base and the own checks (``runs/e3_adc_gap_eco.rst``); ``signoff run --release`` started beside it and stopped unfinished
+     - 52,235
+     - 0.059
+     - 0
+     - 0.051 (met)
+     - 0
+     - router 0, ``antenna`` passes; DRC 0, LVS 26 of 26; ``SIGNOFF PASS`` (30 checks), own checks 11 of 11
+     - 56.7%
 
 Function runs:
 
@@ -326,3 +336,7 @@ Function runs:
      - ``a889c26``
      - ``make handoff`` on the ECO's final database (run R14's build folder)
      - every view written and checked (``build/handoff/MANIFEST``): GDS, LEF, Liberty by corner (clock to ``vout_data[0]`` at 10 pF 9.711, 5.989 and 4.061 ns at slow, typical and fast, as in H3), netlists with and without supplies (80,646 cells: 80,575 standard cells, 65 pads, 6 SRAMs; the ECO adds no cell), SPEF by corner, SDC by mode, and the virus SAIF simulated again on the ECO's netlist
+   * - C5
+     - ``157f11b``
+     - ``.ci/run`` in a clean clone with an empty build folder, with the new steps ``gap-streams`` and ``base``
+     - 9 steps passed in 51 minutes beside R14 and H4; ``gap-streams`` 16 of 16 runs, and release 1.2's base rebuilt from its commit through placement with ``1_synth.v`` and ``3_place.odb`` equal to R13's. The digest check fails on a bad input: with the first digest of ``runs/r13_final.sha256`` altered, ``sha256sum --check`` reports ``6_final.odb: FAILED`` and exits 1

@@ -148,7 +148,100 @@ faults. The nets routed again carry 6,093.8 um of wire against 2,531.0 um before
 the tap of ``dp_clear`` adds 563 um. E3b's stage, run in two build folders from the same inputs, wrote
 byte-identical databases, so the stage repeats exactly at its pinned thread count.
 
-RELEASE_TABLES
+Sign-off, run R14
+-----------------
+
+Run R14 is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit ``a889c26``, whose build
+folder held the base (a copy of R13's database, equal to R13 and to run B1 in every recorded digest). It
+built the new RTL's netlist, E3c and its GDS, and ran the command beside the project's own checks:
+``SIGNOFF PASS vdec_chip: 30 passed; not applicable: rebuilt, levels, faults, record``, and own checks
+11 of 11. ``record`` wrote ``runs/signoff.csv``. ``signoff run --release`` was started beside it, stopped
+when it could not end within the session, and is still to be run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (R13)
+     - release 1.3 (R14)
+   * - ``frozen``: cells added, removed, resized, moved
+     - 
+     - 0, 0, 0, 0 (keep ``base_layers``, ``pins``, ``outline``)
+   * - ``frozen``: nets rerouted
+     - 
+     - 47 (the 40 touched and 7 that the router moved)
+   * - worst setup, slow corner, ``func`` and ``bist`` (ns)
+     - 0.059 (``u_chd1``'s SRAM to ``dout[30]``)
+     - 0.059 (the same path)
+   * - worst setup, slow corner, ``shift`` (ns)
+     - 0.867
+     - 0.867
+   * - worst setup, typical and fast, ``func`` (ns)
+     - 2.177 and 2.850
+     - 2.177 and 2.850
+   * - worst hold, slow, typical and fast (ns)
+     - 0.256, 0.138, 0.051
+     - 0.256, 0.139, 0.051
+   * - core-clock skew, slow and fast (ns)
+     - 0.523 and 0.233
+     - 0.522 and 0.232
+   * - core-clock insertion, slow and fast (ns)
+     - 2.483 to 3.006, 1.035 to 1.267
+     - 2.483 to 3.005, 1.035 to 1.267
+   * - core-clock sinks
+     - 4,483
+     - 4,486
+   * - slew, capacitance and fanout
+     - 28 of 28
+     - 28 of 28
+   * - ``rtl``: compare points resting on random cycles
+     - 377 of 15,685
+     - 378 of 15,694
+   * - ``equiv``, ``gatesim``
+     - pass
+     - pass (6 of 6; 24 of 24, the new cases included)
+   * - power at the virus (mW)
+     - 77.70
+     - 77.71
+   * - static drop, VDD and VSS (mV)
+     - 2.76 and 2.64
+     - 2.76 and 2.64
+   * - own measurement, virus and workload (mW)
+     - 49.50 and 46.33
+     - 49.52 and 46.35
+   * - DRC, LVS
+     - 0 violations, 26 of 26
+     - 0 violations (in 5,628 s), 26 of 26
+   * - mutants, coverage
+     - 27 of 30, 14 of 20; 98.31% and 98.06%
+     - 27 of 30, 14 of 20; 98.32% and 98.07%
+
+The chip's worst paths are those of release 1.2 and moved by less than 0.001 ns. The paths through the
+spares in use have margin everywhere (``make eco-paths`` on E3b, whose spares and places are E3c's but for
+the ``mux2`` of the run term; worst over the spares in use, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup ``func``/``bist``
+     - setup ``shift``
+     - hold, every mode
+   * - slow
+     - 2.780 (into ``spi_rd_data[6]``)
+     - 34.447
+     - 0.692 (``gap_armed`` to itself)
+   * - typical
+     - 4.957
+     - 36.624
+     - 0.410
+   * - fast
+     - 6.187
+     - 37.854
+     - 0.246
+
+Not run or not checked: ``make eco-paths`` was not repeated on E3c; ``signoff run --release`` on R14's
+database is unfinished.
 
 The layout picture ``runs/e3_layout.png`` draws the spares in use in red, with a line from each new or
 changed net's driver to each spare load.
