@@ -2,55 +2,59 @@
 
 Hastingsite-VDEC is a single-channel decoder for analog-HD video on coax, built flat in IHP SG13G2 as the chip `vdec_chip`. It takes 10-bit samples from an external 100 Msps ADC, locks to the line timing, resamples onto the 74.25 MHz grid, equalizes the cable, separates luma from chroma with a three-line adaptive comb, and sends 16-bit YCbCr 4:2:2 with embedded timing codes on a 60 MHz forwarded clock. The core runs at 120 MHz with six single-port SRAMs (four 512x64 line delays, two 512x32 output line buffers) inside a 65-pad ring. Configuration goes through an SPI register port, and memory BIST is started from a register or a pad.
 
-![Final layout of run R13, the database of release 1.2: pads, the six SRAMs, the cells of each unit and the spare-cell groups](runs/r13_layout.png)
+![Final layout of run R14, the database of release 1.3: pads, the six SRAMs, the cells of each unit, the spare-cell groups and the spares that the metal-only change put to use](runs/e3_layout.png)
 
-The picture is the final database of run R13: the four line-delay SRAMs in the north-west with the comb (blue) in their channel, the two output line buffers at the east edge, and the datapath from the ADC capture (black, beside the ADC pads) through the resampler (red), equalizer (green) and chroma demodulator (purple) along the south. The 73 groups of spare cells are the cyan squares, drawn 12 um larger than they are; grey cells are the clock tree, the hold delay cells and the other cells outside the units; decap and fill cells are not drawn.
+The picture is the final database of run R14, release 1.2's layout with the metal-only change of release 1.3: the four line-delay SRAMs in the north-west with the comb (blue) in their channel, the two output line buffers at the east edge, and the datapath from the ADC capture (black, beside the ADC pads) through the resampler (red), equalizer (green) and chroma demodulator (purple) along the south. The 73 groups of spare cells are the cyan squares, drawn 12 um larger than they are, and the 19 spares in use are red, with a red line from each new or changed net's driver to each spare that it feeds; grey cells are the clock tree, the hold delay cells and the other cells outside the units; decap and fill cells are not drawn.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit `94c2df9` on `main`, dated 2026-12-22. Its database is that of run R13 (flow of commit `bd1cbf5`; the commits after it change only records and documents). R13 was built from an empty build folder, from synthesis to the GDS, in 3 hours 44 minutes at the pinned thread count (`THREADS` = 8). On that database `make signoff` gave **SIGNOFF PASS** for `vdec_chip` in the modes `func`, `shift` and `bist` at the slow, typical and fast corners, with every one of the project's own checks passing (11 of 11), and `signoff run --release` also gave SIGNOFF PASS (`runs/r13_decap_fixes.rst`).
+Release 1.3 is commit `58a2eda` on `main`, dated 2026-12-23, signed off by `make signoff` on run R14; `signoff run --release` on its database is still to be run (Status). It is release 1.2's layout with one metal-only change of function: the sticky flag `STATUS.adc_gap` (bit 6), set by a pause of `adc_clk` too short for `STATUS.adc_lost` and cleared by writing 1 to `CTRL` bit 3 (*Hastingsite-VDEC interface*, ADC sample gaps). The flag is set on the second core cycle in a row without a sample, which the unbroken 100 Msps stream never shows with both clocks within 100 ppm. It catches every pause of two or more missing `adc_clk` edges and a single missing edge in about 40% of phases, while one missing edge already damages the line. That difference is listed under Status.
 
-Against release 1.1 it changes the base layers and nothing of the function: 73 groups of spare cells (1,022 spares and 365 tie cells, named `spare_g<group>_<function>_<n>`, listed in `runs/r13_spare_groups.csv`), so that every register lies within 150 um of a group, and 28,340 decap cells (0.943 nF) placed before detailed routing, first where the supply drops most. The RTL, the outline, the pinout and every target are release 1.1's. A metal-only ECO stage, `make eco-metal`, rewires the spares on the released database; its trial on release 1.2, two spare inverters in series behind a status flag (`runs/r13_eco_trial.rst`), passes the command's `frozen` check on the base layers, pins and outline (0 cells added, removed, resized or moved; 7 nets rerouted), and `routing`, `antenna`, `lvs`, `drc` and `slack` in every mode and corner. Its DRC result came after the release commit, and the commit after it records it.
+The change uses release 1.2's spare cells and wires only. `make base` rebuilds release 1.2's database from its commit `94c2df9` with that release's own RTL and flow, and checks it against run R13's digests (`runs/r13_final.sha256`). Run B1 did so from an empty build folder and matched R13 byte for byte in the netlist, the placement and the final database, DEF and netlist. `make eco-final` then runs the change file `eco/adc_gap.tcl` on it: 19 spares of groups `g04`, `g25` and `g46`, 40 nets routed again with 3,563 um more wire, and the GDS with fill (`runs/e3_adc_gap_eco.rst`). The command's `frozen` check, with `keep = ["base_layers", "pins", "outline"]` against the rebuilt base, passed in run R14 with 0 cells added, removed, resized or moved and 47 nets rerouted.
 
-Later commits on `main` do two things. They write the stage stamps of `flow/flow.mk` through a file of each make's own, so that two makes in one build folder do not break each other's stamps. They also add `make sram-reads` and the trace of R13's setup margin (run T1). Neither changes a result of the flow. The GDS stage's stamp hashes `flow/flow.mk`, so a build folder of release 1.2 writes its GDS once more.
+Run R14 is the sign-off of release 1.3. In a clean clone of commit `a889c26`, whose build folder held release 1.2's base (a copy of R13's database, equal to it and to B1's rebuild in every recorded digest), `make signoff SIGNOFF_FLAGS=--record` built the new RTL's netlist and the change, then ran the command and the project's own checks. The command gave **SIGNOFF PASS** for `vdec_chip`, with `frozen` passing, in the modes `func`, `shift` and `bist` at the slow, typical and fast corners, and the own checks passed 11 of 11. The `rtl` check compared the layout's netlist with the new RTL, `equiv` with its synthesised netlist, and `gatesim` ran the bench's new cases on the final netlist. `runs/signoff.csv` is R14's record. `signoff run --release` on the same database was started beside it and stopped unfinished, since its DRC could not end within the session; it is still to be run. `make handoff` rebuilt every view on the change's database (run H4). The commits after `a889c26` change only documents, records and the CI script.
 
-Release 1.1 is commit `eed588d` (run R11, flow of commit `0b80521`) and release 1.0 is commit `123199c` (run R10, flow of commit `01cc74d`); each was signed off by `make signoff` and `signoff run --release`, and each keeps its own sign-off record in `runs/signoff.csv` at its commit. Releases are named by their commit on `main` alone; the repository carries no tags.
+Release 1.2 is commit `94c2df9` (run R13, flow of commit `bd1cbf5`), release 1.1 is commit `eed588d` (run R11, flow of commit `0b80521`) and release 1.0 is commit `123199c` (run R10, flow of commit `01cc74d`). Each was signed off by `make signoff` and `signoff run --release`, and each keeps its own sign-off record in `runs/signoff.csv` at its commit. Release 1.2 added 73 spare groups and 28,340 decap cells to release 1.1's layout (`runs/r13_decap_fixes.rst`). Releases are named by their commit on `main` alone, and the repository carries no tags.
 
 ## Targets and results
 
-Figures come from run R13 (flow of commit `bd1cbf5`), the database of release 1.2, unless the row says otherwise; `runs/` holds the record of each run, and `runs/r13_decap_fixes.rst` sets R13 beside R11 (release 1.1) and R12.
+Figures come from run R14, the database of release 1.3 (release 1.2's layout with the metal-only change), unless the row says otherwise; `runs/` holds the record of each run, `runs/e3_adc_gap_eco.rst` sets R14 beside R13 (release 1.2), and `runs/r13_decap_fixes.rst` sets R13 beside R11 (release 1.1) and R12.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 8.333 ns, slack >= 0 in every mode and corner | 0.059 ns at the slow corner in `func` and `bist` (from `u_chd1`'s SRAM output into `dout[30]`), 0.867 ns in `shift` (`spi_miso`); typical 2.177 ns, fast 2.850 ns; R11 0.234 ns | R13 |
-| hold | slack >= 0 | 0.051 ns at the fast corner in every mode (`u_cld1`'s `A_BIST_DIN[63]`); 0.138 ns typical, 0.256 ns slow | R13 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | pass in every mode and corner, 28 of 28 (the board-facing pad pins held to their tables' range) | R13 |
-| placed cells | about 50,000 (corrected plan at `EQ_TAPS` = 6) | 50,751 logic cells, and 1,387 spare cells with their tie cells (1,022 spares, 365 ties); the command's count 52,235 (diodes included); 28,340 decap cells besides (own size check; it counts logic cells against the plan) | R13 |
-| utilization | 53% | 55.9% of logic cells, 56.7% with the spares (the command's 56.7%), 69.3% with spares and decap | R13 |
-| core and die outline | die at most 5,812,100 um2 | core 2,490.00 x 1,084.86 um, die 3,210.00 x 1,810.62 um (5,812,090 um2) | R13 |
-| core-clock skew over every sink, insertion from the pad | 0.6 ns, 3.5 ns | 0.523 ns and 2.483 to 3.006 ns at the slow corner, 0.233 ns and 1.035 to 1.267 ns at the fast corner, SRAM clock pins included (own measurement on the scaled extraction); R11 0.521 ns and 2.452 to 2.973 ns | R13 |
-| static IR drop at 1.25 x virus power | 24 mV (1.6% at the virus power) | 2.76 mV on VDD and 2.64 mV on VSS (0.23%) at 77.70 mW, so 3.45 mV at 1.25 times; over the virus's full-activity window; R11 2.57 and 2.75 mV | R13 |
-| virus power above workload power | yes | standard cells 49.50 mW virus, 46.33 mW workload (own gate-level measurement, ratio 0.936; R11 49.34 and 46.20); the command's virus figure 77.70 mW in all (clock 16.07, pads 26.45, SRAMs 1.76, leakage 0.033; R11 77.55 mW) | R13 |
-| decap | a reasoned total (`doc/floorplan.rst`) | 28,340 cells, 0.943 nF, 3.2 times the 0.296 nF switched in one core cycle at the virus power | R13 |
-| spare cells | every register within 150 um of a group | 73 groups; farthest register 117.7 um from a group's cells (146.4 um from its centre) | R13 |
-| sustained 720p60 throughput | `bench_lines_per_ms` >= 44.9 | 45.0 | R13 |
-| mutants, coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | 27 of 30, 14 of 20; 98.31% of lines, 98.06% of branches | R13 |
-| netlist against RTL, gate-level simulation, equivalence, crossings | pass | pass; the `rtl` check proves 15,308 of its 15,685 compare points, and 377 (the chroma demodulator's `gained_u` and others) rest on 20,000 random cycles, not on proof, as the check's note says | R13 |
-| detailed route, antennas | no violation | 0 router violations, `antenna` passes | R13 |
-| DRC, LVS | clean | DRC passes with 0 violations (main deck, the kit's extra rules and density, in 5,892 s; 817 `Pad.fR` markers where a bond pad meets its pad cell are noted inside the kit's black boxes and not counted); LVS passes (26 of 26) | R13 |
-| scan shift through every chain, capture cycle | passes | four chains of 1,163, 1,163, 1,163 and 1,164 flops with 17 lockup latches shift, capture and unload on the final netlist, and the 146 spare flops are on no chain; a chain cut on purpose fails | R13 |
-| BIST on the final netlist, a stuck cell in each macro | detected, in its own flag | passes on good memories; each of the six faults sets `bist_fail` and its own BIST flag, started from the pad and from the register | R13 |
+| core clock, setup | 8.333 ns, slack >= 0 in every mode and corner | 0.059 ns at the slow corner in `func` and `bist` (from `u_chd1`'s SRAM output into `dout[30]`), 0.867 ns in `shift` (`spi_miso`); typical 2.177 ns, fast 2.850 ns; R11 0.234 ns, R13 (release 1.2) 0.059 ns on the same path | R14 |
+| hold | slack >= 0 | 0.051 ns at the fast corner in every mode (`u_cld1`'s `A_BIST_DIN[63]`); 0.139 ns typical, 0.256 ns slow | R14 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | pass in every mode and corner, 28 of 28 (the board-facing pad pins held to their tables' range) | R14 |
+| placed cells | about 50,000 (corrected plan at `EQ_TAPS` = 6) | 50,751 logic cells, and 1,387 spare cells with their tie cells (1,022 spares, 365 ties); the command's count 52,235 (diodes included); 28,340 decap cells besides (own size check; it counts logic cells against the plan) | R14 |
+| utilization | 53% | 55.9% of logic cells, 56.7% with the spares (the command's 56.7%), 69.3% with spares and decap | R14 |
+| core and die outline | die at most 5,812,100 um2 | core 2,490.00 x 1,084.86 um, die 3,210.00 x 1,810.62 um (5,812,090 um2) | R14 |
+| core-clock skew over every sink, insertion from the pad | 0.6 ns, 3.5 ns | 0.522 ns and 2.483 to 3.005 ns at the slow corner, 0.232 ns and 1.035 to 1.267 ns at the fast corner, over 4,486 sinks with the change's three flops, SRAM clock pins included (own measurement on the scaled extraction); R13 0.523 ns and 2.483 to 3.006 ns | R14 |
+| static IR drop at 1.25 x virus power | 24 mV (1.6% at the virus power) | 2.76 mV on VDD and 2.64 mV on VSS (0.23%) at 77.71 mW, so 3.45 mV at 1.25 times; over the virus's full-activity window; R13 the same | R14 |
+| virus power above workload power | yes | standard cells 49.52 mW virus, 46.35 mW workload (own gate-level measurement, ratio 0.936; R13 49.50 and 46.33); the command's virus figure 77.71 mW in all (clock 16.07, pads 26.45, SRAMs 1.76, leakage 0.033; R11 77.55 mW) | R14 |
+| decap | a reasoned total (`doc/floorplan.rst`) | 28,340 cells, 0.943 nF, 3.2 times the 0.296 nF switched in one core cycle at the virus power | R14 |
+| spare cells | every register within 150 um of a group | 73 groups, 19 spares of groups `g04`, `g25` and `g46` in use by the change; farthest register 117.7 um from a group's cells (146.4 um from its centre) | R14 |
+| sustained 720p60 throughput | `bench_lines_per_ms` >= 44.9 | 45.0 | R14 |
+| mutants, coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | 27 of 30, 14 of 20; 98.32% of lines, 98.07% of branches | R14 |
+| netlist against RTL, gate-level simulation, equivalence, crossings | pass | pass; the `rtl` check proves 15,316 of its 15,694 compare points against the new RTL, and 378 (the chroma demodulator's `gained_u` and others) rest on 20,000 random cycles, not on proof, as the check's note says | R14 |
+| detailed route, antennas | no violation | 0 router violations, `antenna` passes | R14 |
+| DRC, LVS | clean | DRC passes with 0 violations (main deck, the kit's extra rules and density, in 5,628 s; 817 `Pad.fR` markers where a bond pad meets its pad cell are noted inside the kit's black boxes and not counted); LVS passes (26 of 26) | R14 |
+| scan shift through every chain, capture cycle | passes | four chains of 1,163, 1,163, 1,163 and 1,164 flops with 17 lockup latches shift, capture and unload on the final netlist, and the 146 spare flops, three of them in use by the change, are on no chain; a chain cut on purpose fails | R14 |
+| BIST on the final netlist, a stuck cell in each macro | detected, in its own flag | passes on good memories; each of the six faults sets `bist_fail` and its own BIST flag, started from the pad and from the register | R14 |
+| `STATUS.adc_gap` | set by a pause that the unbroken stream never shows, with the shortest damaging and the shortest caught pause stated | set on the second core cycle in a row without a sample; every pause of two or more missing `adc_clk` edges caught, one missing edge in about 40% of phases (it damages the line); the new cases pass on the RTL and on the final netlist (`gatesim`), and fail on release 1.2's RTL and final netlist (run G1); pause-free runs at ADC periods of 9.998 and 10.002 ns leave it clear (`make gap-streams`) | R14, G1 |
 
 ## Status
 
-- Signed off: run R13, `SIGNOFF PASS` in `make signoff` and in `signoff run --release` (release 1.2). Its record is `runs/signoff.csv`, written by a recorded run of six checks on R13's first build; the second build, which is the release database, gave the same figures, and the release run compares with them. `signoff/pending` has no row. `runs/r13_decap_fixes.rst` gives the decap rules at SRAM pins and antenna pins, the antenna rounds, the timing through the run and the sign-off figures; `runs/r12_spares_decap.rst` gives the spare cells and decap as first built (run R12, which failed `antenna` and `electrical`).
-- The RTL was frozen at commit `bd89675`. Two changes followed, each with its reason in the specification (RTL freeze): the comb's stage 2 in ones' complement (setup of run R8) and registers duplicated on purpose marked `keep` (the `rtl` check of run R8). Release 1.2 corrects one comment in `rtl/mbist.sv`, and the netlist is unchanged.
-- The sign-off command is the project's sign-off, and only its `SIGNOFF PASS` counts. The project's own scripts cover what it does not measure (`make own-checks`): scan and BIST simulations on the final netlist, the four-state reset simulation, placed cells and utilization, core-clock skew and insertion, workload against virus power from gate-level activity, and the reach of the spare groups. Each has a bad case that must fail, and all 11 passed on run R13.
+- Signed off: run R14, `SIGNOFF PASS` in `make signoff` (release 1.3), with every one of the project's own checks passing. Its record is `runs/signoff.csv`, written by that run with `--record`. `signoff/pending` has no row.
+- Open for release 1.3: `signoff run --release` on R14's database. It was started beside R14 and stopped unfinished, since its DRC could not end within the session. Release 1.2's `signoff run --release` passed on R13, whose layout R14 keeps in every base layer. `runs/e3_adc_gap_eco.rst` gives the change's cones, the spares, the wires, the runs that failed on the way (E3a on an antenna fault of a rerouted net, E3b on the command's `equiv` check) and the sign-off figures beside release 1.2's.
+- The base of release 1.3 is release 1.2's database. `make base` rebuilds it from commit `94c2df9` and checks five digests against run R13's, and CI rebuilds it through placement and checks two of them. The `frozen` check holds the ECO to it. Release 1.2 stays buildable at its own commit.
+- The RTL was frozen at commit `bd89675`. Three changes followed, each with its reason in the specification (RTL freeze): the comb's stage 2 in ones' complement (setup of run R8), registers duplicated on purpose marked `keep` (the `rtl` check of run R8) and, in release 1.3, the sample gap monitor and `STATUS.adc_gap`.
+- The new cases of `STATUS.adc_gap` fail on release 1.2's RTL (4 of the 12 bench runs, and the two unit benches that use the new ports) and on its final netlist (the same 4 runs in the command's `gatesim`, run G1), and pass on the new RTL and on release 1.3's final netlist.
+- The sign-off command is the project's sign-off, and only its `SIGNOFF PASS` counts. The project's own scripts cover what it does not measure (`make own-checks`): scan and BIST simulations on the final netlist, the four-state reset simulation, placed cells and utilization, core-clock skew and insertion, workload against virus power from gate-level activity, and the reach of the spare groups. Each has a bad case that must fail. `make gap-streams` runs the bench's runs without pauses at ADC periods of 9.998 and 10.002 ns (the ends of the clocks' tolerance) and requires `STATUS.adc_gap` clear, and CI runs it.
+- The three flops of the change are on no scan chain. Of the 132 stuck-at faults on the 19 spares' pins, scan can test 8 and leaves 124 untested (`runs/e3_adc_gap_eco.rst`); the bench covers their function on the final netlist.
 - Static drop maps of the power virus: `runs/r10_ir_before.png` (run R9), `runs/r10_ir_after.png` (run R10, after the top-mesh straps), `runs/r11_ir_after.png` (run R11, release 1.1, before the spares and decap) and `runs/r13_ir_after.png` (run R13, release 1.2, after them), VDD left and VSS right, on one logarithmic scale up to the 24 mV limit, written by `scripts/ir_map.py` from the command's `ir` folder; `scripts/ir_hotspots.py` lists the hot spots. A static analysis sees the decap only through its leakage.
-- Hand-off views: `make handoff` built and checked every view on run R13's database (`runs/README.rst`, run H3).
-- Metal-only ECO: `make eco-metal ECO_CHANGE=FILE` was tried on release 1.2's database with `eco/trial_inverters.tcl` (run E2, `runs/r13_eco_trial.rst`); `frozen`, `routing`, `antenna`, `lvs`, `drc` and `slack` pass (7 of 7). The trial is not released.
-- `make sram-reads` reports the six SRAMs' read paths on any stage: the clock arrival, the worst read slack, the cells between each `A_DOUT` pin and its register, the register's distance from the pin and the pin's load. It is a report for tracing, not a check.
-- Open: core-clock skew is 0.523 ns against the 0.6 ns limit, since the smaller leaves vary more with their load. The setup margin at the slow corner fell from 0.234 ns (R11) to 0.059 ns. Run T1 traced the cause on the worst path, `u_chd1`'s SRAM read (`runs/r13_setup_trace.rst`). Spare group `g35` holds the rows in front of `u_chd1`'s clock pin, so that SRAM's clock-balancing chain spread out and its clock arrives 0.108 ns later on the extracted layout. As in R11, the extracted slow round then puts `sg13g2_buf_1` wire buffers on read nets whose registers sit up to 240 um from the pin. In the timer alone, `sg13g2_buf_4` in their place gives the worst read path 0.255 ns and the chip 0.120 ns. Neither fix is in the release. The virus draws only 6.8% more standard-cell power than the workload, since most of it is the clock and the flops' clock pins.
+- Hand-off views: `make handoff` built and checked every view on release 1.3's database (run H4), as on R13's (run H3).
+- `make sram-reads` reports the six SRAMs' read paths on any stage, and `make eco-paths` the slack through each spare in use and the wire of each rerouted net. Both are reports for tracing, not checks.
+- Open: `STATUS.adc_gap` catches a single missing `adc_clk` edge in about 40% of phases only, while one missing edge damages the line in progress. Core-clock skew is 0.522 ns against the 0.6 ns limit, since the smaller leaves vary more with their load. The setup margin at the slow corner is 0.059 ns, as in release 1.2, against 0.234 ns in release 1.1. Run T1 traced that loss on the worst path, `u_chd1`'s SRAM read (`runs/r13_setup_trace.rst`): spare group `g35` holds the rows in front of `u_chd1`'s clock pin, so that SRAM's clock-balancing chain spread out and its clock arrives 0.108 ns later, and the extracted slow round puts `sg13g2_buf_1` wire buffers on read nets whose registers sit up to 240 um from the pin. The fixes (spares kept out of the rows in front of SRAM clock pins, read registers at the pin edge, no `buf_1` on SRAM read nets) change the base layers and wait for a base-layer release. The virus draws only 6.8% more standard-cell power than the workload, since most of it is the clock and the flops' clock pins.
 
 ## Layout of the repository
 
@@ -62,7 +66,7 @@ Figures come from run R13 (flow of commit `bd1cbf5`), the database of release 1.
 | `tests/` | unit benches (`tests/unit`), generated stimulus and expected vectors (`tests/cases`), the four-state simulation |
 | `constraints/` | SDC by mode (`func`, `shift`, `bist`) |
 | `flow/` | the Tcl flow: synthesis, floorplan, pads, macros, power grid, scan, spare cells, placement, decap, routing, the metal-only ECO stage |
-| `eco/` | change files for the metal-only ECO stage (`eco/trial_inverters.tcl`, the trial that keeps the function) |
+| `eco/` | change files for the metal-only ECO stage: `eco/adc_gap.tcl` (release 1.3's `STATUS.adc_gap`) and `eco/trial_inverters.tcl` (the trial that keeps the function) |
 | `signoff/` | sign-off configuration, the locked limits and the list of open items (`pending`) |
 | `doc/` | specification, interface, datapath arithmetic, floorplan, verification plan and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -75,17 +79,21 @@ The project needs, on the PATH: `signoff` (the sign-off command; only its `SIGNO
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: generated tables and cases unchanged, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the four-state simulation, and the flow through global placement with `signoff run --early`, the flow checks and the floorplan check, each with its bad case |
+| `make ci` | the test command: generated tables and cases unchanged, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the bench's pause-free runs at both ends of the ADC clock tolerance, the four-state simulation, the flow through global placement with `signoff run --early`, the flow checks and the floorplan check, each with its bad case, and release 1.2's base rebuilt through placement against run R13's digests |
 | `make bench` | the top-level bench under the sign-off command |
 | `make unit` | the unit benches |
 | `make cases` | regenerates `tests/cases` from the model |
 | `make place` | synthesis, floorplan, power grid, scan, spare cells and placement |
 | `make final` | clock trees, decap, routing, the ECO rounds on global routes, the top-metal straps, the ECO rounds on the extracted layout, and the GDS with fill and seal ring |
-| `make signoff` | rebuilds to the GDS, then every check of the sign-off command with the project's own checks beside it |
-| `make own-checks` | the project's own checks on the final database |
+| `make base` | release 1.2's database, built from its commit with its own RTL and flow in `build/base`, and checked against run R13's digests (`runs/r13_final.sha256`) |
+| `make eco-final` | the metal-only change `ECO_CHANGE` (default `eco/adc_gap.tcl`) on release 1.2's base in `build/eco_metal`, then the final stage, GDS and timing reports there |
+| `make signoff` | builds release 1.2's base, the metal-only change and the new RTL's netlist, then every check of the sign-off command on the change's database (`signoff/vdec_chip_eco.toml`, with `[frozen]` against the base) with the project's own checks beside it; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make own-checks` | the project's own checks on the change's final database |
 | `make virus-activity` | the virus's switching activity of the final netlist (`build/power/vdec_chip_virus.saif`) |
-| `make handoff` | the hand-off views of the final database in `build/handoff/` (see `doc/integration.rst`) |
-| `make eco-metal ECO_CHANGE=FILE` | a metal-only change on spare cells, made on the final database in `build/eco_metal`, with its own GDS and sign-off run (`signoff/vdec_chip_eco.toml`, `[frozen]` on the base layers) |
+| `make handoff` | the hand-off views of the change's final database in `build/handoff/` (see `doc/integration.rst`) |
+| `make eco-metal ECO_CHANGE=FILE` | `make eco-final` with a short sign-off run of its own (`frozen`, `routing`, `antenna`, `lvs`, `drc`, `slack`) |
+| `make eco-paths` | a report of the change: the worst slack through each spare in use in every corner and mode, and the wire of each rerouted net before and after |
+| `make gap-streams` | the bench's runs without pauses of their own at ADC periods of 9.998 and 10.002 ns, each ending with `STATUS.adc_gap` clear |
 | `make spare-groups SPARE_LIST=FILE` | lists the spare groups of the final database and checks that every register lies within 150 um of one |
 | `bash scripts/decap_cap.sh` | the decap cells' capacitance from an ngspice analysis of the kit's netlists |
 | `python3 scripts/ir_map.py DIR PNG --die 3210 1810.62` | the drop maps of a sign-off run's `ir` folder |
