@@ -217,8 +217,8 @@ when it could not end within the session, and is still to be run.
      - 27 of 30, 14 of 20; 98.32% and 98.07%
 
 The chip's worst paths are those of release 1.2 and moved by less than 0.001 ns. The paths through the
-spares in use have margin everywhere (``make eco-paths`` on E3b, whose spares and places are E3c's but for
-the ``mux2`` of the run term; worst over the spares in use, ns):
+spares in use have margin everywhere (``make eco-paths`` on E3c, R14's database; worst over the spares in
+use, ns):
 
 .. list-table::
    :header-rows: 1
@@ -230,18 +230,17 @@ the ``mux2`` of the run term; worst over the spares in use, ns):
    * - slow
      - 2.780 (into ``spi_rd_data[6]``)
      - 34.447
-     - 0.692 (``gap_armed`` to itself)
+     - 0.712 (``gap_armed`` to itself)
    * - typical
      - 4.957
      - 36.624
-     - 0.410
+     - 0.421
    * - fast
      - 6.187
      - 37.854
-     - 0.246
+     - 0.252
 
-Not run or not checked: ``make eco-paths`` was not repeated on E3c; ``signoff run --release`` on R14's
-database is unfinished.
+Not run or not checked: ``signoff run --release`` on R14's database is unfinished.
 
 The layout picture ``runs/e3_layout.png`` draws the spares in use in red, with a line from each new or
 changed net's driver to each spare load.
