@@ -186,6 +186,16 @@ One row for each run that decided something, and a record of each beside this ta
      - 0
      - router 0, ``antenna`` passes; DRC 0, LVS 26 of 26; ``SIGNOFF PASS`` (30 checks), own checks 11 of 11
      - 56.7%
+   * - R14r
+     - commit ``9c7f24a`` (build inputs of ``a889c26``); R14's database
+     - ``signoff run --release -j 6`` on R14's build folder, 49 minutes (``runs/e3_adc_gap_eco.rst``)
+     - 52,235
+     - 0.059
+     - 0
+     - 0.051 (met)
+     - 0
+     - ``SIGNOFF PASS`` (31 checks, ``frozen``, ``goals`` and ``record`` among them); DRC 0 without the kit's extra rules, which the command leaves out of a release over 10,000 cells; LVS 26 of 26
+     - 56.7%
 
 Function runs:
 

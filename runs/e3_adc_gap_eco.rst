@@ -155,8 +155,16 @@ Run R14 is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit ``
 folder held the base (a copy of R13's database, equal to R13 and to run B1 in every recorded digest). It
 built the new RTL's netlist, E3c and its GDS, and ran the command beside the project's own checks:
 ``SIGNOFF PASS vdec_chip: 30 passed; not applicable: rebuilt, levels, faults, record``, and own checks
-11 of 11. ``record`` wrote ``runs/signoff.csv``. ``signoff run --release`` was started beside it, stopped
-when it could not end within the session, and is still to be run.
+11 of 11. ``record`` wrote ``runs/signoff.csv``. ``signoff run --release`` was started beside it and stopped
+when it could not end within that session.
+
+Run R14r is ``signoff run signoff/vdec_chip_eco.toml -D build=build/eco_metal --release -j 6`` on R14's
+database, in a clone of commit ``9c7f24a`` (the build inputs of ``a889c26``; the commits between change only
+documents, records and the CI script). It gave ``SIGNOFF PASS vdec_chip: 31 passed; not applicable:
+rebuilt, levels, faults`` in 49 minutes. ``frozen`` passed against the base again, ``record`` passed 17 of 17
+items against R14's ``runs/signoff.csv``, and ``goals`` 2 of 2. Its ``drc`` passed with 0 violations but,
+as the command says for a release of over 10,000 cells, without the kit's extra rules; R14's ``drc`` ran
+them and passed. Its figures equal R14's (setup 0.058575 ns, hold 0.051341 ns, power 77.715 mW).
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +248,7 @@ use, ns):
      - 37.854
      - 0.252
 
-Not run or not checked: ``signoff run --release`` on R14's database is unfinished.
+Not run or not checked: nothing of the command is left; ``signoff run --release`` passed on R14's database in run R14r.
 
 The layout picture ``runs/e3_layout.png`` draws the spares in use in red, with a line from each new or
 changed net's driver to each spare load.

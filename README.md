@@ -8,11 +8,11 @@ The picture is the final database of run R14, release 1.2's layout with the meta
 
 ## Release 1.3
 
-Release 1.3 is commit `58a2eda` on `main`, dated 2026-12-23, signed off by `make signoff` on run R14; `signoff run --release` on its database is still to be run (Status). It is release 1.2's layout with one metal-only change of function: the sticky flag `STATUS.adc_gap` (bit 6), set by a pause of `adc_clk` too short for `STATUS.adc_lost` and cleared by writing 1 to `CTRL` bit 3 (*Hastingsite-VDEC interface*, ADC sample gaps). The flag is set on the second core cycle in a row without a sample, which the unbroken 100 Msps stream never shows with both clocks within 100 ppm. It catches every pause of two or more missing `adc_clk` edges and a single missing edge in about 40% of phases, while one missing edge already damages the line. That difference is listed under Status.
+Release 1.3 is commit `58a2eda` on `main`, dated 2026-12-23, signed off by `make signoff` on run R14 and by `signoff run --release` on the same database (run R14r). It is release 1.2's layout with one metal-only change of function: the sticky flag `STATUS.adc_gap` (bit 6), set by a pause of `adc_clk` too short for `STATUS.adc_lost` and cleared by writing 1 to `CTRL` bit 3 (*Hastingsite-VDEC interface*, ADC sample gaps). The flag is set on the second core cycle in a row without a sample, which the unbroken 100 Msps stream never shows with both clocks within 100 ppm. It catches every pause of two or more missing `adc_clk` edges and a single missing edge in about 40% of phases, while one missing edge already damages the line. That difference is listed under Status.
 
 The change uses release 1.2's spare cells and wires only. `make base` rebuilds release 1.2's database from its commit `94c2df9` with that release's own RTL and flow, and checks it against run R13's digests (`runs/r13_final.sha256`). Run B1 did so from an empty build folder and matched R13 byte for byte in the netlist, the placement and the final database, DEF and netlist. `make eco-final` then runs the change file `eco/adc_gap.tcl` on it: 19 spares of groups `g04`, `g25` and `g46`, 40 nets routed again with 3,563 um more wire, and the GDS with fill (`runs/e3_adc_gap_eco.rst`). The command's `frozen` check, with `keep = ["base_layers", "pins", "outline"]` against the rebuilt base, passed in run R14 with 0 cells added, removed, resized or moved and 47 nets rerouted.
 
-Run R14 is the sign-off of release 1.3. In a clean clone of commit `a889c26`, whose build folder held release 1.2's base (a copy of R13's database, equal to it and to B1's rebuild in every recorded digest), `make signoff SIGNOFF_FLAGS=--record` built the new RTL's netlist and the change, then ran the command and the project's own checks. The command gave **SIGNOFF PASS** for `vdec_chip`, with `frozen` passing, in the modes `func`, `shift` and `bist` at the slow, typical and fast corners, and the own checks passed 11 of 11. The `rtl` check compared the layout's netlist with the new RTL, `equiv` with its synthesised netlist, and `gatesim` ran the bench's new cases on the final netlist. `runs/signoff.csv` is R14's record. `signoff run --release` on the same database was started beside it and stopped unfinished, since its DRC could not end within the session; it is still to be run. `make handoff` rebuilt every view on the change's database (run H4). The commits after `a889c26` change only documents, records and the CI script.
+Run R14 is the sign-off of release 1.3. In a clean clone of commit `a889c26`, whose build folder held release 1.2's base (a copy of R13's database, equal to it and to B1's rebuild in every recorded digest), `make signoff SIGNOFF_FLAGS=--record` built the new RTL's netlist and the change, then ran the command and the project's own checks. The command gave **SIGNOFF PASS** for `vdec_chip`, with `frozen` passing, in the modes `func`, `shift` and `bist` at the slow, typical and fast corners, and the own checks passed 11 of 11. The `rtl` check compared the layout's netlist with the new RTL, `equiv` with its synthesised netlist, and `gatesim` ran the bench's new cases on the final netlist. `runs/signoff.csv` is R14's record. `signoff run --release` on the same database (run R14r, in a clone of commit `9c7f24a`, whose build inputs are those of `a889c26`) gave **SIGNOFF PASS** with 31 checks passing, `frozen`, `goals` and `record` among them, and the same figures. As the command does for a release of over 10,000 cells, its `drc` left out the kit's extra rules; R14's `drc` ran them and passed with 0 violations. `make handoff` rebuilt every view on the change's database (run H4). The commits after `a889c26` change only documents, records and the CI script.
 
 Release 1.2 is commit `94c2df9` (run R13, flow of commit `bd1cbf5`), release 1.1 is commit `eed588d` (run R11, flow of commit `0b80521`) and release 1.0 is commit `123199c` (run R10, flow of commit `01cc74d`). Each was signed off by `make signoff` and `signoff run --release`, and each keeps its own sign-off record in `runs/signoff.csv` at its commit. Release 1.2 added 73 spare groups and 28,340 decap cells to release 1.1's layout (`runs/r13_decap_fixes.rst`). Releases are named by their commit on `main` alone, and the repository carries no tags.
 
@@ -44,8 +44,8 @@ Figures come from run R14, the database of release 1.3 (release 1.2's layout wit
 
 ## Status
 
-- Signed off: run R14, `SIGNOFF PASS` in `make signoff` (release 1.3), with every one of the project's own checks passing. Its record is `runs/signoff.csv`, written by that run with `--record`. `signoff/pending` has no row.
-- Open for release 1.3: `signoff run --release` on R14's database. It was started beside R14 and stopped unfinished, since its DRC could not end within the session. Release 1.2's `signoff run --release` passed on R13, whose layout R14 keeps in every base layer. `runs/e3_adc_gap_eco.rst` gives the change's cones, the spares, the wires, the runs that failed on the way (E3a on an antenna fault of a rerouted net, E3b on the command's `equiv` check) and the sign-off figures beside release 1.2's.
+- Signed off: run R14, `SIGNOFF PASS` in `make signoff` (release 1.3), with every one of the project's own checks passing, and run R14r, `SIGNOFF PASS` in `signoff run --release` on R14's database. The record `runs/signoff.csv` was written by R14 with `--record`, and R14r's `record` check found its 15 figures unchanged. `signoff/pending` has no row.
+- Release 1.3 has no open sign-off item. `runs/e3_adc_gap_eco.rst` gives the change's cones, the spares, the wires, the runs that failed on the way (E3a on an antenna fault of a rerouted net, E3b on the command's `equiv` check) and the sign-off figures beside release 1.2's.
 - The base of release 1.3 is release 1.2's database. `make base` rebuilds it from commit `94c2df9` and checks five digests against run R13's, and CI rebuilds it through placement and checks two of them. The `frozen` check holds the ECO to it. Release 1.2 stays buildable at its own commit.
 - The RTL was frozen at commit `bd89675`. Three changes followed, each with its reason in the specification (RTL freeze): the comb's stage 2 in ones' complement (setup of run R8), registers duplicated on purpose marked `keep` (the `rtl` check of run R8) and, in release 1.3, the sample gap monitor and `STATUS.adc_gap`.
 - The new cases of `STATUS.adc_gap` fail on release 1.2's RTL (4 of the 12 bench runs, and the two unit benches that use the new ports) and on its final netlist (the same 4 runs in the command's `gatesim`, run G1), and pass on the new RTL and on release 1.3's final netlist.
