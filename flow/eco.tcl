@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $flow_dir/fill_cells.tcl
 source $flow_dir/decap_room.tcl
+source $flow_dir/sram_edges.tcl
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 load_stage $input
@@ -108,6 +109,7 @@ if {$mode eq "shift"} {
     repair_timing -setup -setup_margin 0.1 -max_passes 30 -skip_buffering
   }
   repair_design
+  size_sram_read_buffers
   repair_timing -hold -hold_margin 0.05 -verbose
 } else {
   detailed_placement

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $flow_dir/fill_cells.tcl
 source $flow_dir/decap_room.tcl
+source $flow_dir/sram_edges.tcl
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 read_db $build/$input.odb
@@ -167,9 +168,11 @@ detailed_placement
 if {"slow" in $corners} {
   split_clock_fanout
   repair_design -slew_margin 20 -cap_margin 20
+  size_sram_read_buffers
   buffer_long_nets 0.1
   repair_timing -setup -max_passes 10 -skip_buffer_removal -verbose
   repair_design -slew_margin 20 -cap_margin 20
+  size_sram_read_buffers
 } else {
   hold_delays
   repair_design

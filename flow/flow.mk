@@ -39,7 +39,7 @@ $(FLOW_BUILD)/floorplan.stamp: FORCE
 	$(call stamp,$(CORE_UTILIZATION) $(CELL_GROWTH) $(CORE_HEIGHT),$(FLOW_BUILD)/1_synth.v $(SDC_FILES) $(FLOW_COMMON) flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/pdn.tcl flow/scan.tcl)
 
 $(FLOW_BUILD)/place.stamp: FORCE
-	$(call stamp,$(PLACE_DENSITY),$(FLOW_BUILD)/2_floorplan.odb $(SDC_FILES) $(FLOW_COMMON) flow/place.tcl flow/scan.tcl flow/spares.tcl flow/spare_sites.py)
+	$(call stamp,$(PLACE_DENSITY),$(FLOW_BUILD)/2_floorplan.odb $(SDC_FILES) $(FLOW_COMMON) flow/place.tcl flow/scan.tcl flow/spares.tcl flow/spare_sites.py flow/sram_edges.tcl)
 
 $(FLOW_BUILD)/groute.stamp: FORCE
 	$(call stamp,,$(FLOW_BUILD)/3_place.odb $(SDC_FILES) $(FLOW_COMMON) flow/groute.tcl)
@@ -51,19 +51,19 @@ $(FLOW_BUILD)/cts_hold.stamp: FORCE
 	$(call stamp,$(CTS_HOLD_ROUNDS),$(FLOW_BUILD)/5_cts_tree.odb $(SDC_FILES) $(FLOW_COMMON) flow/cts_hold.tcl flow/hold.tcl)
 
 $(FLOW_BUILD)/route_global.stamp: FORCE
-	$(call stamp,,$(FLOW_BUILD)/5_cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/route_global.tcl)
+	$(call stamp,,$(FLOW_BUILD)/5_cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/route_global.tcl flow/sram_edges.tcl)
 
 $(FLOW_BUILD)/route.stamp: FORCE
 	$(call stamp,,$(FLOW_BUILD)/6_groute.odb $(SDC_FILES) $(FLOW_COMMON) flow/route_detail.tcl flow/fill_cells.tcl flow/decap_room.tcl)
 
 $(FLOW_BUILD)/eco.stamp: FORCE
-	$(call stamp,,$(FLOW_BUILD)/7_route.odb $(SDC_FILES) $(FLOW_COMMON) flow/eco.tcl flow/fill_cells.tcl flow/decap_room.tcl)
+	$(call stamp,,$(FLOW_BUILD)/7_route.odb $(SDC_FILES) $(FLOW_COMMON) flow/eco.tcl flow/fill_cells.tcl flow/decap_room.tcl flow/sram_edges.tcl)
 
 $(FLOW_BUILD)/straps.stamp: FORCE
 	$(call stamp,,$(FLOW_BUILD)/8_final.odb $(FLOW_COMMON) flow/straps.tcl flow/pdn_top.tcl)
 
 $(FLOW_BUILD)/eco_extracted.stamp: FORCE
-	$(call stamp,$(EXTRACTED_ROUNDS),$(FLOW_BUILD)/8_straps.odb $(SDC_FILES) $(FLOW_COMMON) flow/eco_extracted.tcl flow/extract.tcl flow/parasitics.tcl flow/fill_cells.tcl flow/decap_room.tcl)
+	$(call stamp,$(EXTRACTED_ROUNDS),$(FLOW_BUILD)/8_straps.odb $(SDC_FILES) $(FLOW_COMMON) flow/eco_extracted.tcl flow/extract.tcl flow/parasitics.tcl flow/fill_cells.tcl flow/decap_room.tcl flow/sram_edges.tcl)
 
 $(FLOW_BUILD)/final.stamp: FORCE
 	$(call stamp,,$(FLOW_BUILD)/9_eco.odb $(SDC_FILES) $(FLOW_COMMON) flow/final.tcl flow/parasitics.tcl)

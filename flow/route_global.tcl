@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
+source $flow_dir/sram_edges.tcl
 load_stage 5_cts
 set_propagated_clock [all_clocks]
 
@@ -25,6 +26,7 @@ global_route -congestion_iterations 50 -congestion_report_file $build/reports/6_
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+size_sram_read_buffers
 detailed_placement
 global_connect
 global_route -end_incremental

@@ -3,6 +3,12 @@
 # placed registers at 135 um, which keeps 15 um for legalization and repair moving registers later.
 set spare_reach 135.0
 
+# No group goes in the 40 um in front of an SRAM's pin edge, where the read registers, the clock balancing
+# buffers at A_CLK and the hold delay cells of the inputs belong. In release 1.2 group g35 took those rows
+# in front of u_chd1's A_CLK, and that SRAM's clock arrived 0.108 ns later. Registers outside the bands
+# serve as sites first, and points of a 10 um grid over the free rows cover what none of them reaches.
+set spare_band_depth 40.0
+
 # Function, cell and count of each group, listed from the final netlist's most used functions
 set spare_mix {
   flop  sg13g2_sdfrbpq_1 2
@@ -33,13 +39,28 @@ proc spare_register_points {} {
 
 proc spare_group_sites {registers} {
   set registers_file $::build/spare_registers.txt
+  set bands_file $::build/spare_bands.txt
   set sites_file $::build/spare_sites.txt
   set out [open $registers_file w]
   foreach register $registers {
     puts $out $register
   }
   close $out
-  exec python3 $::flow_dir/spare_sites.py $registers_file $sites_file $::spare_reach
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set out [open $bands_file w]
+  puts $out "core [expr {[$core xMin] / 1000.0}] [expr {[$core yMin] / 1000.0}] [expr {[$core xMax] / 1000.0}] [expr {[$core yMax] / 1000.0}]"
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      puts $out "macro [expr {[$box xMin] / 1000.0 - 20.0}] [expr {[$box yMin] / 1000.0 - 20.0}] [expr {[$box xMax] / 1000.0 + 20.0}] [expr {[$box yMax] / 1000.0 + 20.0}]"
+    }
+  }
+  foreach band [sram_pin_bands $::spare_band_depth] {
+    puts $out "band $band"
+  }
+  close $out
+  puts [exec python3 $::flow_dir/spare_sites.py $registers_file $bands_file $sites_file $::spare_reach]
   set in [open $sites_file]
   set sites [split [string trim [read $in]] "\n"]
   close $in

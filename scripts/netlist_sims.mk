@@ -26,7 +26,7 @@ scan-shift: $(NETSIM_NETLIST)
 	bash scripts/scan_shift.sh --netlist $(NETSIM_NETLIST) --build $(NETSIM_BUILD)/scan
 
 # The scan input of flop 600 of chain 2 is moved to its data net. The tracer and the shift of that chain have
-# to fail while the other chains pass.
+# to fail while the other chains pass. A spare flop named as a member has to be reported off the chains.
 SCAN_BAD := $(NETSIM_BUILD)/scan_bad
 
 scan-shift-bad: $(NETSIM_NETLIST)
@@ -40,7 +40,12 @@ scan-shift-bad: $(NETSIM_NETLIST)
 	grep -q '^FAIL shift_chain2:' $(SCAN_BAD)/result.log && \
 	grep -q '^PASS shift_chain0:' $(SCAN_BAD)/result.log && \
 	grep -q '^PASS shift_chain3:' $(SCAN_BAD)/result.log
-	@echo "scan-shift-bad: the broken chain is reported"
+	python3 tests/scan/scan_chains.py $(NETSIM_NETLIST) --plusargs $(SCAN_BAD)/member.args \
+	  --member spare_g00_flop_0 > $(SCAN_BAD)/member.log; \
+	status=$$?; \
+	grep member_ $(SCAN_BAD)/member.log; \
+	test $$status -ne 0 && grep -q '^FAIL member_spare_g00_flop_0: spare_g00_flop_0 is on no chain' $(SCAN_BAD)/member.log
+	@echo "scan-shift-bad: the broken chain and a spare flop named as a chain member are reported"
 
 # MEMORY BIST
 bist-netlist: $(NETSIM_NETLIST)

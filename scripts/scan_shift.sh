@@ -24,6 +24,19 @@ mkdir -p "$build" || exit 1
 rm -f "$build"/*.result
 
 rules=(trace_chain0 trace_chain1 trace_chain2 trace_chain3 chain_coverage)
+
+# The sample gap monitor's registers, on spare flops off the chains in release 1.3
+members=(
+  'u_core.u_adc_fifo.gap_armed$_DFF_PN0_'
+  'u_core.u_adc_fifo.gap_empty$_DFF_PN0_'
+  'u_core.u_reg_file.adc_gap$_DFF_PN0_'
+)
+member_options=()
+for member in "${members[@]}"; do
+  label=${member##*.}
+  rules+=("member_${label%%\$*}")
+  member_options+=(--member "$member")
+done
 for chain in 0 1 2 3; do
   rules+=("shift_chain$chain" "capture_chain$chain" "unload_chain$chain")
 done
@@ -45,7 +58,7 @@ require_files "$netlist" "$bench" tests/scan/scan_chains.py "$liberty" "${models
 # CHAINS
 # The tracer fails a broken chain but leaves the simulation to run, so that it shows the break too.
 timeout 120 python3 tests/scan/scan_chains.py "$netlist" --plusargs "$build/chains.args" \
-  --list "$build/chains.list" > "$build/trace.result" 2>&1
+  --list "$build/chains.list" "${member_options[@]}" > "$build/trace.result" 2>&1
 [ -s "$build/chains.args" ] || report "chain tracing stopped, see $build/trace.result"
 grep -vE '^(PASS|FAIL) ' "$build/trace.result"
 

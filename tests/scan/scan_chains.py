@@ -113,6 +113,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--plusargs", required=True, help="simulator arguments with the chain lengths")
     parser.add_argument("--list", help="chain members in scan order")
+    parser.add_argument("--member", action="append", default=[],
+                        help="a flop that must be on a chain, reported with its chain and position")
     arguments = parser.parse_args()
 
     netlist = Netlist(arguments.netlist)
@@ -124,12 +126,14 @@ def main():
     plusargs = []
     members = []
     chained = set()
+    chain_flops = {}
     failed = 0
 
     # CHAINS
     for chain in range(CHAINS):
         flops, latches, inverted, error = netlist.trace(chain)
         chained.update(flops)
+        chain_flops[chain] = flops
         order = list(flops)
         for latch, position in reversed(list(latches.items())):
             order.insert(position, latch)
@@ -144,6 +148,17 @@ def main():
         plusargs += [f"+length{chain}={len(flops)}", f"+inverted{chain}={inverted}"]
         print(f"PASS trace_chain{chain}: {len(flops)} flops, {len(latches)} lockup latches, "
               f"{'inverting' if inverted else 'non-inverting'}")
+
+    # NAMED MEMBERS
+    for name in arguments.member:
+        rule = "member_" + name.rsplit(".", 1)[-1].split("$", 1)[0]
+        found = [(chain, flops.index(name) + 1) for chain, flops in chain_flops.items() if name in flops]
+        if found:
+            chain, position = found[0]
+            print(f"PASS {rule}: {name} is flop {position} of {len(chain_flops[chain])} on chain {chain}")
+        else:
+            print(f"FAIL {rule}: {name} is on no chain")
+            failed += 1
 
     # COVERAGE
     missing = sorted(scan_flops - chained)
