@@ -7,6 +7,8 @@ GROUP_WEST = 25.0
 GROUP_EAST = 30.0
 GROUP_BELOW = 4.0
 GROUP_ABOVE = 8.0
+GROUP_SPACING_X = 60.0
+GROUP_SPACING_Y = 12.0
 GRID = 10.0
 
 
@@ -38,19 +40,25 @@ def grid(areas):
     return numpy.column_stack([xs.ravel(), ys.ravel()])
 
 
-def choose_sites(registers, sites, reach, uncovered):
-    """Greedy cover: each site is the candidate whose reach holds most of the registers still uncovered."""
+def choose_sites(registers, sites, reach, uncovered, chosen):
+    """Greedy cover: each site is the candidate whose reach holds most of the registers still uncovered.
+
+    Groups are fixed where they are made, so no site is taken within one group's size of a chosen one."""
     distance = (numpy.abs(sites[:, None, 0] - registers[None, :, 0])
                 + numpy.abs(sites[:, None, 1] - registers[None, :, 1]))
     covers = distance <= reach
-    chosen = []
+    free = numpy.ones(len(sites), dtype=bool)
+    for x, y in chosen:
+        free &= ~((numpy.abs(sites[:, 0] - x) < GROUP_SPACING_X) & (numpy.abs(sites[:, 1] - y) < GROUP_SPACING_Y))
     while uncovered.any():
-        gain = covers[:, uncovered].sum(axis=1)
+        gain = numpy.where(free, covers[:, uncovered].sum(axis=1), 0)
         best = int(gain.argmax())
         if gain[best] == 0:
             break
         chosen.append(sites[best])
         uncovered &= ~covers[best]
+        free &= ~((numpy.abs(sites[:, 0] - sites[best, 0]) < GROUP_SPACING_X)
+                  & (numpy.abs(sites[:, 1] - sites[best, 1]) < GROUP_SPACING_Y))
     return chosen
 
 
@@ -61,10 +69,10 @@ def main():
 
     # Registers serve as sites first, and grid points only for registers that no allowed register reaches
     uncovered = numpy.ones(len(registers), dtype=bool)
-    chosen = choose_sites(registers, allowed(registers, areas), reach, uncovered)
+    chosen = choose_sites(registers, allowed(registers, areas), reach, uncovered, [])
     from_registers = len(chosen)
     if uncovered.any():
-        chosen += choose_sites(registers, allowed(grid(areas).astype(numpy.float32), areas), reach, uncovered)
+        chosen = choose_sites(registers, allowed(grid(areas).astype(numpy.float32), areas), reach, uncovered, chosen)
     if uncovered.any():
         lost = registers[uncovered]
         raise SystemExit(f"spare_sites: {len(lost)} registers out of reach of every allowed site, "

@@ -67,12 +67,27 @@ proc spare_group_sites {registers} {
   return $sites
 }
 
-# Rows are cut under the macros and their keep-outs, so the nearest row is taken in both directions.
+# Rows are cut under the macros and their keep-outs, so the nearest row is taken in both directions. Rows
+# whose stretch under the group would enter an SRAM band are passed over.
+proc spare_row_in_band {box x} {
+  foreach band $::spare_bands {
+    lassign $band left bottom right top
+    if {$x + 20.0 > $left && $x - 20.0 < $right && [$box yMax] / 1000.0 > $bottom
+        && [$box yMin] / 1000.0 < $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc spare_row_at {x y} {
   set best {}
   set best_distance 1e9
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
+    if {[spare_row_in_band $box $x]} {
+      continue
+    }
     set outside [expr {max(0.0, [$box xMin] / 1000.0 + 45.0 - $x, $x - [$box xMax] / 1000.0 + 45.0)}]
     set distance [expr {abs(([$box yMin] + [$box yMax]) / 2000.0 - $y) + $outside}]
     if {$distance < $best_distance} {
@@ -97,7 +112,7 @@ proc create_spare_group {group x y} {
   set db [ord::get_db]
   set lower [spare_row_at $x $y]
   set upper [spare_row_at $x [expr {[[$lower getBBox] yMax] / 1000.0 + 1.0}]]
-  if {$upper eq $lower} {
+  if {$upper eq $lower || [[$upper getBBox] yMin] != [[$lower getBBox] yMax]} {
     set upper [spare_row_at $x [expr {[[$lower getBBox] yMin] / 1000.0 - 1.0}]]
   }
   foreach row_key {lower upper} {
@@ -134,7 +149,8 @@ proc create_spare_group {group x y} {
     }
   }
 
-  # Cells abut along each row from the group's west end
+  # Cells abut along each row from the group's west end, fixed there, so that legalization moves the
+  # logic around them
   foreach entry $cells {
     lassign $entry inst row_key
     set row [expr {$row_key eq "lower" ? $lower : $upper}]
@@ -144,19 +160,38 @@ proc create_spare_group {group x y} {
     set cell_x [expr {round(($origin + $column * $site_width) * 1000)}]
     $inst setOrient [$row getOrient]
     $inst setLocation $cell_x [[$row getBBox] yMin]
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus FIRM
     set cursor($row_key) [expr {$cursor($row_key) + [[$inst getMaster] getWidth] / 1000.0}]
   }
   return [llength $cells]
 }
 
 proc create_spares {} {
+  set ::spare_bands [sram_pin_bands $::spare_band_depth]
   set sites [spare_group_sites [spare_register_points]]
   set cells 0
   set group 0
   foreach site [lsort -real -index 0 [lsort -real -index 1 $sites]] {
     incr cells [create_spare_group [format g%02d $group] {*}$site]
     incr group
+  }
+
+  # Fixed cells must not overlap, so groups may not share sites
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      set box [$inst getBBox]
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+  }
+  dict for {y spans} $rows {
+    set previous {-1 -1 ""}
+    foreach span [lsort -integer -index 0 $spans] {
+      if {[lindex $span 0] < [lindex $previous 1]} {
+        error "spare cells [lindex $previous 2] and [lindex $span 2] overlap"
+      }
+      set previous $span
+    }
   }
   puts "Spare cells: $group groups, $cells cells with their ties"
 }
@@ -178,7 +213,6 @@ proc hold_spares {} {
   }
 }
 
-# Spares stay where the first legalization puts them
 proc lock_spares {} {
   set locked 0
   foreach inst [[ord::get_db_block] getInsts] {
