@@ -40,28 +40,38 @@ include scripts/fourstate.mk
 include scripts/netlist_sims.mk
 include scripts/measure.mk
 include scripts/handoff.mk
+include scripts/monitor_faults.mk
 
 # CONTINUOUS INTEGRATION
 ci:
 	bash scripts/ci.sh
 
+# A spare group in front of u_chd1's clock pin and a read register 300 um from its pin must fail the
+# floorplan check.
+.PHONY: test-check-sram-edges
+test-check-sram-edges: $(FLOW_BUILD)/3_place.odb
+	PLACED_DB=$(FLOW_BUILD)/3_place.odb $(OPENROAD) tests/cases/floorplan_sram_edge.tcl \
+	  > $(FLOW_BUILD)/test_check_sram_edges.log 2>&1; status=$$?; \
+	  grep -E '^FAIL' $(FLOW_BUILD)/test_check_sram_edges.log; \
+	  test $$status -ne 0 && grep -q 'spare cells within 40.0 um of an SRAM pin edge' $(FLOW_BUILD)/test_check_sram_edges.log \
+	    && grep -q 'u_chd1.dout\[30\].* um from u_core.u_chd1.u_mem/A_DOUT\[30\]' $(FLOW_BUILD)/test_check_sram_edges.log
+
 # SIGN-OFF
-# A metal-only release is release 1.2's base with the ECO, so the command and the project's own checks judge
-# the ECO's folder, side by side, and both are reported whichever fails first. The netlist of the changed
-# RTL is the command's files.synth. SIGNOFF_FLAGS takes --record for the run that writes runs/signoff.csv.
+# The command and the project's own checks run side by side on the final database, and both are reported,
+# whichever fails first. SIGNOFF_FLAGS takes --record for the run that writes runs/signoff.csv. A metal-only
+# change on the release's database is judged by make eco-metal.
 SIGNOFF_FLAGS ?=
 
-signoff: eco-final $(FLOW_BUILD)/1_synth.v
+signoff: final
 	@mkdir -p build
-	FINAL_DIR=$(ECO_BUILD) bash scripts/own_checks.sh > build/own_checks.log 2>&1 & own_checks=$$!; \
-	  signoff run signoff/vdec_chip_eco.toml -D build=$(ECO_BUILD) -j $(JOBS) $(SIGNOFF_FLAGS) \
-	    --out build/signoff/vdec_chip; status=$$?; \
+	bash scripts/own_checks.sh > build/own_checks.log 2>&1 & own_checks=$$!; \
+	  signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vdec_chip; status=$$?; \
 	  wait $$own_checks || status=1; \
 	  cat build/own_checks.log; \
 	  exit $$status
 
 own-checks:
-	FINAL_DIR=$(ECO_BUILD) bash scripts/own_checks.sh
+	bash scripts/own_checks.sh
 
 clean:
 	rm -rf build/vdec_chip build/eco_metal build/signoff

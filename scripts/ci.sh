@@ -49,6 +49,7 @@ step fourstate-bad make fourstate-bad
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make ci-flow
+step sram-edges make test-check-sram-edges
 
 # RELEASE 1.2 BASE THROUGH PLACEMENT
 # A metal-only release starts from release 1.2's database, rebuilt from its commit. Its netlist and placement

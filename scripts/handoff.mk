@@ -1,7 +1,6 @@
 .PHONY: handoff
 
-# A metal-only release hands off the ECO's folder.
-HANDOFF_SOURCE ?= $(ECO_BUILD)
+HANDOFF_SOURCE ?= build/vdec_chip
 HANDOFF_ACTIVITY ?= build/power/vdec_chip_virus.saif
 HANDOFF_OUT ?= build/handoff
 HANDOFF_WORK ?= $(HANDOFF_OUT)-work

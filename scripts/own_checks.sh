@@ -44,6 +44,10 @@ check measure-power-bad make -s measure-power-bad MEASURE_DB=$final MEASURE_SPEF
 check spare-groups make -s spare-groups MEASURE_DB=$final
 check spare-groups-bad make -s spare-groups-bad MEASURE_DB=$final
 
+# SCAN REACH OF THE GAP MONITOR
+check monitor-faults make -s monitor-faults MONITOR_NETLIST=$netlist
+check monitor-faults-bad make -s monitor-faults-bad MONITOR_NETLIST=$netlist
+
 echo "failed checks: ${failures[*]:-none}"
 echo "own checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

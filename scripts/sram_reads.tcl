@@ -1,7 +1,8 @@
 # SRAM READ PATHS
 # Reports, for each of the six SRAMs, how its read data reaches the registers of its wrapper: the clock
 # arrival at A_CLK, the worst read slack and its endpoint, the cells between each A_DOUT pin and its
-# register, the register's distance from the pin and the load on the pin against the Liberty's limit.
+# register, the register's distance from the pin, the load on the pin against the Liberty's limit, and the
+# worst slack of the paths that start at the read registers.
 # It is a report for tracing the read paths through the flow's stages, not a check: it passes nothing and
 # fails only when it cannot read its inputs.
 #   SRAM_READS_DB    database (default build/vdec_chip/6_final.odb)
@@ -94,6 +95,7 @@ foreach name {u_cld0 u_cld1 u_chd0 u_chd1 u_olb0 u_olb1} {
   set farthest {0 ""}
   set buffered {}
   set fullest {0 ""}
+  set registers {}
   foreach iterm [$inst getITerms] {
     set pin_name [[$iterm getMTerm] getName]
     if {![string match A_DOUT* $pin_name]} {
@@ -103,6 +105,7 @@ foreach name {u_cld0 u_cld1 u_chd0 u_chd1 u_olb0 u_olb1} {
     if {$register eq "NULL"} {
       error "sram_reads: u_core.$name.u_mem/$pin_name reaches no register"
     }
+    lappend registers [get_cells [$register getName]]
     lassign [centre [$iterm getBBox]] px py
     lassign [centre [$register getBBox]] rx ry
     set distance [expr {abs($rx - $px) + abs($ry - $py)}]
@@ -126,6 +129,14 @@ foreach name {u_cld0 u_cld1 u_chd0 u_chd1 u_olb0 u_olb1} {
     $count [expr {$sum / $count}] {*}$farthest]
   puts [format "sram_reads %s: largest pin load %.1f fF on %s" $name [expr {[lindex $fullest 0] * 1e15}] \
     [lindex $fullest 1]]
+  set onward ""
+  foreach path [find_timing_paths -from $registers -path_group core_clk -group_path_count 1 -sort_by_slack] {
+    set onward [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  }
+  if {$onward eq ""} {
+    error "sram_reads: no path from the read registers of u_core.$name.u_mem"
+  }
+  puts [format "sram_reads %s: worst slack from the read registers %.3f ns into %s" $name {*}$onward]
   puts "sram_reads $name: [llength $buffered] read nets with cells before their register"
   foreach line $buffered {
     puts "sram_reads $name:   $line"
