@@ -162,10 +162,9 @@ set long_net_buffers 0
 # first try of run R10 one net grew from 168 to 186 fF after the slow round, and its nor2_1 then missed the
 # slow corner's slew limit by 0.17 ns (2.675 ns against 2.507).
 #
-# Setup is repaired up to 0.35 ns of slack, above the release's 0.25 ns, since this timer reads the unscaled
-# extraction, about 0.07 ns more optimistic than sign-off (run T1). With repair only below 0 ns, release 1.2
-# kept three sg13g2_buf_1 in a row on the fanout of luma_gain[7] (1.2 ns), and the output formatter's luma
-# product signed off at 0.120 ns.
+# Setup is repaired up to 0.35 ns of slack, 0.1 ns above the release's target, for the reroutes and hold
+# delays of the later rounds. With repair only below 0 ns, release 1.2 kept three sg13g2_buf_1 in a row on
+# the fanout of luma_gain[7] (1.2 ns), and the output formatter's luma product signed off at 0.120 ns.
 remove_fill_cells
 global_route -congestion_iterations 50
 global_route -start_incremental
