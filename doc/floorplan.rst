@@ -67,10 +67,10 @@ the macros and their keep-outs, so no cell lands there.
 ==============  ==========  ======  ======================  ================
 instance        macro       orient  lower left (um)         pins face
 ==============  ==========  ======  ======================  ================
-``u_cld0``      512x64      R0      (360.00, 1,251.18)      comb channel
-``u_cld1``      512x64      R0      (1,184.64, 1,251.18)    comb channel
-``u_chd0``      512x64      MX      (360.00, 899.64)        comb channel
-``u_chd1``      512x64      MX      (1,184.64, 899.64)      comb channel
+``u_cld0``      512x64      R0      (360.00, 1,254.96)      comb channel
+``u_cld1``      512x64      R0      (1,184.64, 1,254.96)    comb channel
+``u_chd0``      512x64      MX      (360.00, 903.42)        comb channel
+``u_chd1``      512x64      MX      (1,184.64, 903.42)      comb channel
 ``u_olb0``      512x32      MX      (2,433.12, 362.88)      buffer channel
 ``u_olb1``      512x32      R0      (2,433.12, 657.72)      buffer channel
 ==============  ==========  ======  ======================  ================
@@ -86,6 +86,29 @@ of the core. Between the line-delay block (east edge 1,969.12 um) and the column
 
 Positions are derived from the core outline in ``flow/macros.tcl``: x snaps to the 0.48 um site and y to the
 3.78 um row, so a change of core height moves the north block with the core's top edge.
+
+Each ``A_DOUT`` pin feeds one register of its wrapper (``dout``), and these 320 read registers are placed in
+front of their own pins before global placement (``flow/sram_edges.tcl``). They take the second and third
+rows past the keep-out, alternating by pin, since a 16.8 um flop is wider than the 12 um pin pitch. They stay
+fixed through global placement, so that the logic they feed is placed around them, and are free again for
+legalization and repair. The first row past the keep-out is left to the hold delay cells of the SRAM inputs
+and to the clock balancing buffers at ``A_CLK``. Up to release 1.2 the placer chose their places, and put
+them up to 514 um from their pins. The read nets then loaded their pins close to the 64 fF limit, and the
+extracted repair split them with ``sg13g2_buf_1`` (``runs/r13_setup_trace.rst``). Any buffer that a repair
+still puts on a read net is sized to ``sg13g2_buf_4`` in the same step.
+
+======  =====================================  =====================================
+SRAM    release 1.2, run R13 (mean, largest)   release 2.0, run R15 (mean, largest)
+======  =====================================  =====================================
+cld0    77.2 um, 459.4 um                      30.7 um, 36.4 um
+cld1    45.2 um, 116.1 um                      31.0 um, 36.5 um
+chd0    91.3 um, 514.1 um                      28.1 um, 35.6 um
+chd1    91.1 um, 239.6 um                      27.4 um, 36.2 um
+olb0    41.3 um, 116.3 um                      28.1 um, 33.9 um
+olb1    49.7 um, 74.4 um                       31.5 um, 36.5 um
+======  =====================================  =====================================
+
+The distances run from each pin's centre to its register's centre, at placement (``make sram-reads``).
 
 Power grid
 ----------
@@ -237,8 +260,8 @@ Spare cells
 -----------
 
 The base layers carry spare cells so that a later logic change can be made in the metal layers alone. They
-stand in 73 groups, placed so that every register lies within 150 um (Manhattan) of a group. Each group
-holds 14 spares and the 5 tie cells that hold their inputs.
+stand in 71 groups (73 up to release 1.3), placed so that every register lies within 150 um (Manhattan) of a
+group. Each group holds 14 spares and the 5 tie cells that hold their inputs.
 
 ==========  ======================  =====  ==========================================================
 function    cell                    count  reason
@@ -262,8 +285,14 @@ group to its loads.
 
 Groups are created after global placement and chain stitching, so no chain takes a spare flop. Their sites
 come from a greedy cover of the placed registers with a reach of 135 um (``flow/spare_sites.py``), which
-keeps 15 um for later moves of the registers. Each group's cells abut in two rows beside its site, and the
-first legalization settles them before they are locked. Every input is tied to an ``sg13g2_tielo`` of its
+keeps 15 um for later moves of the registers. No group stands within 40 um of an SRAM's pin edge, over the
+macro's width plus the keep-out, where the read registers, the clock balancing buffers and the hold delay
+cells of the SRAM inputs belong. Registers outside those bands serve as sites first, and points of a 10 um
+grid over the free rows cover the read registers that none of them reaches. In run R15 that took 69
+register sites and 2 grid sites, 71 groups against 73 in release 1.2, whose read registers stood away from
+the pins. Each group's cells abut in two rows beside its site and are fixed there, so that legalization
+moves the logic around them, and no two sites lie within 60 um (x) and 12 um (y) of each other. Left to
+legalization, tie cells of three groups moved into the bands in a first trial. Every input is tied to an ``sg13g2_tielo`` of its
 group, eight loads at most, and every output is left open. A spare flop's clock is tied low and its reset
 held, so no tree reaches it and its output stays 0. The gates, ties and tie nets are marked ``dont_touch``.
 The flops are left free, because the tree builder stops on a ``dont_touch`` register (ODB-0370).
@@ -314,11 +343,12 @@ balance them by hand. The median clock arrival over all registers is taken as th
 With ``-no_insertion_delay`` the SRAMs come out right, but the gated branches then end up to 1.4 ns late,
 which breaks the insertion limit.
 
-The chain needs free rows at the SRAM's pin edge. In run R13 spare group ``g35`` holds the rows in front of
-``u_chd1``'s ``A_CLK``, and the spares are locked before the tree. Legalization therefore spread that
-chain to 34 to 51 um from the pin, against 25 to 33 um in run R11, and ``u_chd1``'s clock arrives 0.108 ns
-later on the extracted layout. Every read of that SRAM starts later, and its read into ``dout[30]`` is the
-chip's worst setup path at the slow corner (``runs/r13_setup_trace.rst``).
+The chain needs free rows at the SRAM's pin edge. In release 1.2 (run R13) spare group ``g35`` held the
+rows in front of ``u_chd1``'s ``A_CLK``, and the spares are locked before the tree. Legalization therefore
+spread that chain to 34 to 92 um from the pin (536 um of half-perimeter wire, against 287 um in run R11), and
+``u_chd1``'s clock arrived 0.108 ns later on the extracted layout (``runs/r13_setup_trace.rst``). With the
+spares kept out of the pin bands, the chain stands 27 to 50 um from the pin with 269 um of wire in run R15,
+and ``u_chd1``'s ``A_CLK`` arrives at 3.061 ns after the tree against 3.165 ns in R13.
 
 Skew and insertion delay are measured from the timer's arrivals at every sink, the six SRAMs' clock pins
 included, from the ``core_clk`` pin. ``report_clock_skew`` is not used. The limits are 0.6 ns of skew over

@@ -350,3 +350,11 @@ Function runs:
      - ``157f11b``
      - ``.ci/run`` in a clean clone with an empty build folder, with the new steps ``gap-streams`` and ``base``
      - 9 steps passed in 51 minutes beside R14 and H4; ``gap-streams`` 16 of 16 runs, and release 1.2's base rebuilt from its commit through placement with ``1_synth.v`` and ``3_place.odb`` equal to R13's. The digest check fails on a bad input: with the first digest of ``runs/r13_final.sha256`` altered, ``sha256sum --check`` reports ``6_final.odb: FAILED`` and exits 1
+   * - T2
+     - R13's and T1's build folders, read only
+     - the extra 0.09 ns that release 1.2's extracted slow round cost the worst ``u_chd1`` read against release 1.1, traced term by term (``runs/t2_slow_round_trace.rst``)
+     - 0.069 ns from the ``buf_1`` on ``A_DOUT[30]`` legalized 70 um from the pin (rows in front of ``u_chd1`` held by spare group ``g35``, logic and decap), 0.012 ns from ``A_CLK`` coupling to two nets the round routed beside the clock trunk, 0.012 ns from T1 comparing different endpoints before and after the round
+   * - M6
+     - ``fd9e04d``
+     - ``make monitor-faults`` on release 1.3's final netlist (run R14) and on a netlist written from the new flow's placement
+     - R14: the 19 spares have 126 faults on signal pins, of which scan detects 11 (the E3 record counted 8 of 132 by hand, with the three clock pins and without three faults through ``spare_g46_mux2_0`` and ``spare_g46_a21oi_0``); the new placement: 34 cells, 214 faults, 202 detected by scan, 12 undetectable in capture (``RESET_B`` stuck at 1, and the scan pins, which the shift test covers), 0 undecided; the chain cut at ``gap_armed`` is refused

@@ -73,13 +73,13 @@ Figures come from run R14, the database of release 1.3 (release 1.2's layout wit
 
 ## Tools
 
-The project needs, on the PATH: `signoff` (the sign-off command; only its `SIGNOFF PASS` counts as signed off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout and Python 3 with NumPy. The kit is IHP SG13G2 from `$PDK_ROOT`, with the OpenROAD platform files from `$FLOW_HOME`.
+The project needs, on the PATH: `signoff` (the sign-off command; only its `SIGNOFF PASS` counts as signed off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout and Python 3 with NumPy. `make monitor-faults` installs `python-sat` from PyPI into a venv of its own under `build/`. The kit is IHP SG13G2 from `$PDK_ROOT`, with the OpenROAD platform files from `$FLOW_HOME`.
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: generated tables and cases unchanged, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the bench's pause-free runs at both ends of the ADC clock tolerance, the four-state simulation, the flow through global placement with `signoff run --early`, the flow checks and the floorplan check, each with its bad case, and release 1.2's base rebuilt through placement against run R13's digests |
+| `make ci` | the test command: generated tables and cases unchanged, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the bench's pause-free runs at both ends of the ADC clock tolerance, the four-state simulation, the flow through global placement with `signoff run --early`, the flow checks, the floorplan check and its SRAM pin-edge rules, each with its bad case, and release 1.2's base rebuilt through placement against run R13's digests |
 | `make bench` | the top-level bench under the sign-off command |
 | `make unit` | the unit benches |
 | `make cases` | regenerates `tests/cases` from the model |
@@ -87,11 +87,13 @@ The project needs, on the PATH: `signoff` (the sign-off command; only its `SIGNO
 | `make final` | clock trees, decap, routing, the ECO rounds on global routes, the top-metal straps, the ECO rounds on the extracted layout, and the GDS with fill and seal ring |
 | `make base` | release 1.2's database, built from its commit with its own RTL and flow in `build/base`, and checked against run R13's digests (`runs/r13_final.sha256`) |
 | `make eco-final` | the metal-only change `ECO_CHANGE` (default `eco/adc_gap.tcl`) on release 1.2's base in `build/eco_metal`, then the final stage, GDS and timing reports there |
-| `make signoff` | builds release 1.2's base, the metal-only change and the new RTL's netlist, then every check of the sign-off command on the change's database (`signoff/vdec_chip_eco.toml`, with `[frozen]` against the base) with the project's own checks beside it; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
-| `make own-checks` | the project's own checks on the change's final database |
+| `make signoff` | synthesis to GDS with the base-layer flow (`make final`), then every check of the sign-off command on the final database (`signoff/vdec_chip.toml`) with the project's own checks beside it; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`. At commit `58a2eda` the same command builds and signs off release 1.3 (release 1.2's base and the metal-only change), and at `94c2df9` release 1.2 |
+| `make own-checks` | the project's own checks on the final database (`FINAL_DIR=build/eco_metal` for a metal-only change) |
 | `make virus-activity` | the virus's switching activity of the final netlist (`build/power/vdec_chip_virus.saif`) |
-| `make handoff` | the hand-off views of the change's final database in `build/handoff/` (see `doc/integration.rst`) |
+| `make handoff` | the hand-off views of the final database in `build/handoff/` (see `doc/integration.rst`; `HANDOFF_SOURCE=build/eco_metal` for a metal-only change) |
 | `make eco-metal ECO_CHANGE=FILE` | `make eco-final` with a short sign-off run of its own (`frozen`, `routing`, `antenna`, `lvs`, `drc`, `slack`) |
+| `make monitor-faults` | the stuck-at faults of the sample gap monitor's cells that one scan capture detects, settled by simulation and SAT proofs (`python-sat` from PyPI, in a venv under `build/`); `monitor-faults-bad` cuts the chain at `gap_armed` and must fail |
+| `make test-check-sram-edges` | the floorplan check on a placement with a spare group moved in front of `u_chd1`'s clock pin and a read register moved 369 um from its pin, which must fail |
 | `make eco-paths` | a report of the change: the worst slack through each spare in use in every corner and mode, and the wire of each rerouted net before and after |
 | `make gap-streams` | the bench's runs without pauses of their own at ADC periods of 9.998 and 10.002 ns, each ending with `STATUS.adc_gap` clear |
 | `make spare-groups SPARE_LIST=FILE` | lists the spare groups of the final database and checks that every register lies within 150 um of one |
