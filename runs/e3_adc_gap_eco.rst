@@ -262,3 +262,9 @@ that scan can test: both faults on the old next state's input of ``spare_g46_a21
 on the input and output of ``spare_g46_inv_0``, each seen with ``rd_pending`` low at ``spi_rd_data[6]``.
 The other 124 are not tested by scan. The flag's function is covered by the bench on the final netlist
 instead (``gatesim``).
+
+Run M6 counted the same faults again with ``make monitor-faults`` on R14's final netlist. Leaving out the
+three flops' clock pins, the 19 spares have 126 faults, and scan detects 11 of them. The hand count above
+missed three: ``spare_g46_mux2_0/A0`` and ``spare_g46_mux2_0/X`` stuck at 1, and ``spare_g46_a21oi_0/A2``
+stuck at 1, each seen at ``spi_rd_data[6]`` with ``_23206_`` low, ``rd_pending`` high and the old next
+state low.
