@@ -19,6 +19,9 @@ source $flow_dir/reports.tcl
 report_corners $::env(HOLD_OUTPUT)_before
 
 source $flow_dir/hold.tcl
+if {$::env(HOLD_MODE) eq "shift"} {
+  trunk_hold_delays scan_en $::env(HOLD_MARGIN) 6
+}
 endpoint_hold_delays hold_$::env(HOLD_MODE)_$::env(CORNERS) $::env(HOLD_MARGIN) 4
 repair_design
 detailed_placement
