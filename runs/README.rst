@@ -196,6 +196,36 @@ One row for each run that decided something, and a record of each beside this ta
      - 0
      - ``SIGNOFF PASS`` (31 checks, ``frozen``, ``goals`` and ``record`` among them); DRC 0 without the kit's extra rules, which the command leaves out of a release over 10,000 cells; LVS 26 of 26
      - 56.7%
+   * - P1 to P3
+     - release 1.3's RTL; read registers at the pin edge, spare groups kept out of the SRAM pin bands (``runs/r15_base_layers.rst``)
+     - placement in a scratch folder
+     - 48,665 (P3's fixed)
+     - -0.075 (P2, ideal clocks)
+     - -0.558
+     - not run
+     - not run
+     - not run
+     - 54.2%
+   * - R15a
+     - commits ``7260aa4`` to ``737f2dc``, release 1.3's RTL, new base layers
+     - clean clone, empty build folder: synthesis to the first ECO round, stopped there
+     - 
+     - -2.523 (global route)
+     - -42.98
+     - 3,082 endpoint delay cells on scan enable pins in the shift round at the fast corner
+     - 0
+     - not run
+     - 
+   * - R15
+     - commit ``7e41962``: R15a with the ``scan_en`` hold delay at its pad
+     - R15a's folder from the hold rounds on; global route reached, detailed route and later stages running
+     - 
+     - -1.029 (global route)
+     - -12.49
+     - -0.040 (global route, slow)
+     - 0
+     - not run
+     - 
 
 Function runs:
 
