@@ -198,3 +198,13 @@ Later cases
      - moderate
      - The sticky ``STATUS.adc_gap`` flags the second core cycle in a row without a sample, with a write-1 clear in ``CTRL`` bit 3 (*Hastingsite-VDEC interface*, ADC sample gaps), made on release 1.2's spare cells (``eco/adc_gap.tcl``, run E3). A single missing ``adc_clk`` edge is caught in about 40% of phases only.
      - ``adc_gap_tb`` and ``spi_reg_tb`` unit benches (gaps of 1, 2, 10, 63 and 64 or more core cycles, an event in the cycle of the clear, the resets and the re-arm); ``+test=regs``, ``+test=resets`` and ``+test=adc_loss`` (pauses in active video and the front porch, the clear, ``ctrl.adc_reset`` and ``ctrl.dp_reset``); ``make gap-streams`` at ADC periods of 9.998 and 10.002 ns; sign-off ``gatesim``, ``rtl`` and ``equiv`` on the ECO's database (run R14)
+   * - L19
+     - Release 1.2 lost 0.18 ns of setup at the slow corner against release 1.1 on the SRAM reads: spare group ``g35`` held the rows in front of ``u_chd1``'s ``A_CLK``, so its clock chain spread and the SRAM was clocked 0.108 ns later, and read registers up to 514 um from their pins loaded ``A_DOUT`` near its limit, so the extracted round split the nets with ``sg13g2_buf_1`` (runs T1 and T2). The fixes raise three cases of their own. Keeping spares out of the rows in front of the SRAMs can leave registers there out of a group's reach. Read registers at the pin edge lengthen the paths from them into the comb and the BIST comparators. New cells fixed before the tree (the spare groups, and the read registers during global placement) can change the tree and its balancing chains.
+     - serious
+     - Read registers placed in front of their own pins and held through global placement; spare groups kept 40 um clear of every SRAM pin edge, with grid sites for registers that no other site reaches, fixed where they are made; any weaker buffer that a repair puts on a read net sized to ``sg13g2_buf_4`` (``flow/sram_edges.tcl``, ``flow/spares.tcl``, runs P1 to P3 and R15).
+     - ``spare_sites.py`` stops when a register is out of reach (run P1, 24 registers in front of ``u_chd0`` before the grid sites), the floorplan check holds spares out of the bands and read registers within 45 um of their pins, with a bad case (CI), and ``make spare-groups`` judges the reach on the final database; ``make sram-reads`` reports the worst slack from the read registers (1.28 ns at R15's tree, against 2.11 ns in R13); the clock chain of ``u_chd1`` measured after R15's tree (269 um of wire against 536 um in R13) and the own skew measurement. R15's final database and its sign-off are still to come.
+   * - L20
+     - In the shift mode ``scan_en`` arrives at the pad's time and meets flops clocked 2 to 3 ns later. Depending on how repair builds its tree, a thousand or more scan enable pins can miss hold at the fast corner, and delay cells at each of them (3,082 in run R15a) move so many cells in legalization that setup fails by 2.5 ns at global route.
+     - serious
+     - The hold rounds of the shift mode put the delay once at the ``scan_en`` pad, ahead of the whole tree, before the endpoint delays (``flow/hold.tcl``); the shift mode has 24 ns of setup on ``scan_en``.
+     - run R15: two delay cells at the pad and 312 endpoint delay cells at the fast corner, largest move 138 um; hold in ``shift`` at every corner in R15's sign-off, still to come
