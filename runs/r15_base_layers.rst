@@ -137,6 +137,9 @@ R13. The worst path is the comb's stage 2 into ``s2_upper_diff[9]``, where an ``
 wire to the register's ``a21oi_1`` (1.69 ns). The ECO rounds repair such nets; their result is not known
 yet.
 
+``runs/r15_route_layout.png`` is R15's routed layout (``7_route``) before the ECO rounds: the comb's channel
+holds its spare groups (cyan) on its middle rows, clear of the read registers on both pin edges.
+
 Not run or not checked
 ----------------------
 
