@@ -108,7 +108,10 @@ olb0    41.3 um, 116.3 um                      28.1 um, 33.9 um
 olb1    49.7 um, 74.4 um                       31.5 um, 36.5 um
 ======  =====================================  =====================================
 
-The distances run from each pin's centre to its register's centre, at placement (``make sram-reads``).
+The distances run from each pin's centre to its register's centre, at placement (``make sram-reads``). In
+run R15 the line delays' read registers at the pin edge pulled the comb's stage 1 logic into the comb
+channel, while its stage 2 registers stayed south of the lower macro row, and that path then missed setup
+(``runs/r15_base_layers.rst``). The placement of the line delays' read registers is therefore not settled.
 
 Power grid
 ----------

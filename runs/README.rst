@@ -218,10 +218,10 @@ One row for each run that decided something, and a record of each beside this ta
      - 
    * - R15
      - commit ``7e41962``: R15a with the ``scan_en`` hold delay at its pad
-     - R15a's folder from the hold rounds on; global route reached, detailed route and later stages running
+     - R15a's folder from the hold rounds on: detailed route (0 violations), the slow ECO round, stopped in the fast ECO round
      - 
-     - -1.029 (global route)
-     - -12.49
+     - -1.342 (slow ECO round, global routes; -1.029 at global route)
+     - -20.1
      - -0.040 (global route, slow)
      - 0
      - not run

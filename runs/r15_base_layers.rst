@@ -4,7 +4,8 @@ R15: new base layers for release 2.0
 Release 2.0 builds release 1.3's RTL again with new base layers, to win back the setup margin that release
 1.2 lost at the slow corner (0.059 ns against 0.234 ns in release 1.1) and to put the sample gap monitor on
 the scan chains. Runs T1 and T2 traced the loss to the SRAM reads (``runs/r13_setup_trace.rst``,
-``runs/t2_slow_round_trace.rst``). This record covers the flow changes and the build of run R15 so far.
+``runs/t2_slow_round_trace.rst``). This record covers the flow changes and the build of run R15, which
+stopped in the ECO rounds.
 
 Changes
 -------
@@ -129,13 +130,44 @@ stuck at 0 and 1, ``SCE`` stuck at 0), which the shift test covers. In release 1
 19 spares' 126 faults. The floorplan check passes: no spare cell
 within 40 um of a pin edge, and all 320 read registers within 45 um of their pins.
 
-Setup at global route
----------------------
+Setup at global route and the first ECO round
+---------------------------------------------
 
 At ``6_groute`` setup reads -1.029 ns at the slow corner on the global-route estimate, against -0.362 ns in
-R13. The worst path is the comb's stage 2 into ``s2_upper_diff[9]``, where an ``xnor2_1`` drives 165 fF of
-wire to the register's ``a21oi_1`` (1.69 ns). The ECO rounds repair such nets; their result is not known
-yet.
+R13. The worst path is the comb's stage 2 into ``s2_upper_diff[9]``::
+
+   4    0.186    0.148    0.201    9.038 v fanout698/X (sg13g2_buf_8)
+   1    0.165    2.106    1.688   10.726 ^ _63862_/Y (sg13g2_xnor2_1)
+   1    0.005    0.304    0.528   11.254 v _63864_/Y (sg13g2_a21oi_1)
+                                  -0.953   slack (VIOLATED)
+
+The ``xnor2_1`` stands in the comb channel at y 1,130 um, and the ``a21oi_1`` and the stage 2 registers stand
+south of the ``u_chd0`` and ``u_chd1`` row, at y 865 to 873 um, as in R13. In R13 the read registers had
+gone south to the comb's logic, so the long wires were the SRAM read nets. With the read registers held at
+the pin edge, the placer pulls the comb's stage 1 logic into the channel, and the net that crosses the
+macro row now lies inside the stage 1 to stage 2 path, behind 6 ns of adder logic. This is the case that
+design review row L19 foresaw, and the plan's fix for the read nets moves the long wire rather than
+removing it.
+
+The slow ECO round on global routes (``7_eco_slow``) got that endpoint to -0.564 ns by buffering, and then
+``remove_buffer_chains`` took out 37 rebuffer cells and the repair without buffering ended at -1.342 ns.
+Two trials of that round on R15's ``7_route``, in a scratch folder and not committed, show that the round
+cannot simply keep the buffers:
+
+- repairing again with buffering after the chains are removed stops in the router (``GRT-0013``, a net
+  not present in FastRoute's structures);
+- skipping the removal keeps -0.564 ns after the repair, but the incremental global route then ends in
+  congestion (``GRT-0116``).
+
+R15 was stopped in the fast ECO round; ``7_route`` and the stages before it stand in its build folder.
+
+The next attempts, to be judged at global route and at the slow ECO round before any further routing:
+
+- read registers held to a reach of the pin rather than its first rows, so that the comb's stage 1 can
+  stay south with its stage 2, the distance reported for each SRAM;
+- the read registers at the pin edge for the output line buffers only, whose logic lies in their own
+  channel, and the line delays' read registers left to the placer with the ``buf_4`` rule on their nets;
+- the comb's stage 1 registers guided south of the lower macro row, beside stage 2.
 
 ``runs/r15_route_layout.png`` is R15's routed layout (``7_route``) before the ECO rounds: the comb's channel
 holds its spare groups (cyan) on its middle rows, clear of the read registers on both pin edges.
@@ -143,6 +175,7 @@ holds its spare groups (cyan) on its middle rows, clear of the read registers on
 Not run or not checked
 ----------------------
 
-- R15 had not finished when this record was written. The ECO rounds, the extracted rounds, the GDS and
-  every sign-off check are still to run on it, and the setup target of 0.25 ns is not shown yet.
+- R15 stopped in the ECO rounds. The extracted rounds, the GDS and every sign-off check are still to run,
+  and the setup target of 0.25 ns is not met by any database of this release yet.
+- The extracted slow round's new 0.35 ns margin and its effect on the luma product were not reached.
 - The scan chains of R15 were traced on the placement only, not simulated.

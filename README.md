@@ -52,7 +52,7 @@ Figures come from run R14, the database of release 1.3 (release 1.2's layout wit
 - The sign-off command is the project's sign-off, and only its `SIGNOFF PASS` counts. The project's own scripts cover what it does not measure (`make own-checks`): scan and BIST simulations on the final netlist, the four-state reset simulation, placed cells and utilization, core-clock skew and insertion, workload against virus power from gate-level activity, and the reach of the spare groups. Each has a bad case that must fail. `make gap-streams` runs the bench's runs without pauses at ADC periods of 9.998 and 10.002 ns (the ends of the clocks' tolerance) and requires `STATUS.adc_gap` clear, and CI runs it.
 - The three flops of the change are on no scan chain. Of the 132 stuck-at faults on the 19 spares' pins, scan can test 8 and leaves 124 untested (`runs/e3_adc_gap_eco.rst`); the bench covers their function on the final netlist.
 - Static drop maps of the power virus: `runs/r10_ir_before.png` (run R9), `runs/r10_ir_after.png` (run R10, after the top-mesh straps), `runs/r11_ir_after.png` (run R11, release 1.1, before the spares and decap) and `runs/r13_ir_after.png` (run R13, release 1.2, after them), VDD left and VSS right, on one logarithmic scale up to the 24 mV limit, written by `scripts/ir_map.py` from the command's `ir` folder; `scripts/ir_hotspots.py` lists the hot spots. A static analysis sees the decap only through its leakage.
-- Release 2.0 is being built: release 1.3's RTL with new base layers (`runs/r15_base_layers.rst`). `make signoff` at the head of `main` builds and judges that flow, not release 1.3. The SRAM read registers now stand in front of their pins (mean 27 to 32 um and at most 36.5 um, against up to 514 um), the spare groups stay 40 um clear of every SRAM pin edge (71 groups), weaker buffers on read nets are sized to `sg13g2_buf_4`, the extracted slow round repairs setup up to 0.35 ns, and the gap monitor's three registers are on scan chain 1, where one capture detects 202 of the monitor's 214 stuck-at faults (11 of 126 in release 1.3). `scan_en`'s hold in the shift mode is repaired at its pad, since endpoint delay cells wrecked the first build's placement (run R15a). Run R15, from an empty build folder in a clean clone, had reached detailed routing when this was written; its timing, the sign-off and the release are open.
+- Release 2.0 is being built: release 1.3's RTL with new base layers (`runs/r15_base_layers.rst`), and it is not signed off. `make signoff` at the head of `main` builds and judges that flow, not release 1.3. The SRAM read registers now stand in front of their pins (mean 27 to 32 um and at most 36.5 um, against up to 514 um), the spare groups stay 40 um clear of every SRAM pin edge (71 groups), weaker buffers on read nets are sized to `sg13g2_buf_4`, the extracted slow round repairs setup up to 0.35 ns, and the gap monitor's three registers are on scan chain 1, where one capture detects 202 of the monitor's 214 stuck-at faults (11 of 126 in release 1.3). `scan_en`'s hold in the shift mode is repaired at its pad, since endpoint delay cells wrecked the first build's placement (run R15a). Run R15, from an empty build folder in a clean clone, improved every SRAM read after the tree (worst 0.59 ns against 0.32 ns in R13) and brought `u_chd1`'s clock 0.1 ns earlier, but the read registers at the pin edge pull the comb's stage 1 into the channel while its stage 2 stays south of the lower macro row, and that path missed setup by 1.34 ns after the first ECO round. R15 was stopped there. The next attempts are listed in its record; the 0.25 ns target, the sign-off and the release are open.
 - Hand-off views: `make handoff` built and checked every view on release 1.3's database (run H4), as on R13's (run H3).
 - `make sram-reads` reports the six SRAMs' read paths on any stage, and `make eco-paths` the slack through each spare in use and the wire of each rerouted net. Both are reports for tracing, not checks.
 - Open: `STATUS.adc_gap` catches a single missing `adc_clk` edge in about 40% of phases only, while one missing edge damages the line in progress. Core-clock skew is 0.522 ns against the 0.6 ns limit, since the smaller leaves vary more with their load. The setup margin at the slow corner is 0.059 ns, as in release 1.2, against 0.234 ns in release 1.1. Run T1 traced that loss on the worst path, `u_chd1`'s SRAM read (`runs/r13_setup_trace.rst`): spare group `g35` holds the rows in front of `u_chd1`'s clock pin, so that SRAM's clock-balancing chain spread out and its clock arrives 0.108 ns later, and the extracted slow round puts `sg13g2_buf_1` wire buffers on read nets whose registers sit up to 240 um from the pin. The fixes (spares kept out of the rows in front of SRAM clock pins, read registers at the pin edge, no `buf_1` on SRAM read nets) change the base layers and wait for a base-layer release. The virus draws only 6.8% more standard-cell power than the workload, since most of it is the clock and the flops' clock pins.
