@@ -216,6 +216,16 @@ One row for each run that decided something, and a record of each beside this ta
      - 0
      - not run
      - 
+   * - V1
+     - R15's flow with read registers at the pin edge for the output line buffers only (scratch, not committed)
+     - global route before the tree, stopped there
+     - 
+     - -0.335 (ideal clocks, global route; R15 -0.561, R13 -0.222)
+     - 
+     - not run
+     - 0
+     - not run
+     - 
    * - R15
      - commit ``7e41962``: R15a with the ``scan_en`` hold delay at its pad
      - R15a's folder from the hold rounds on: detailed route (0 violations), the slow ECO round, stopped in the fast ECO round

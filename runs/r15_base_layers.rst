@@ -169,6 +169,12 @@ The next attempts, to be judged at global route and at the slow ECO round before
   channel, and the line delays' read registers left to the placer with the ``buf_4`` rule on their nets;
 - the comb's stage 1 registers guided south of the lower macro row, beside stage 2.
 
+Trial V1 took the second option in a scratch clone (not committed): read registers at the pin edge for
+``u_olb0`` and ``u_olb1`` only, from R15's netlist and floorplan. At ``4_groute`` (ideal clocks, global-route
+estimate) the worst path is again the comb's stage 2 into ``s2_upper_diff[9]``, at -0.335 ns, against
+-0.561 ns in R15 and -0.222 ns in R13, with the worst line-delay read at 0.701 ns (``u_chd0``). V1 was
+stopped there by the end of the session, before the tree.
+
 ``runs/r15_route_layout.png`` is R15's routed layout (``7_route``) before the ECO rounds: the comb's channel
 holds its spare groups (cyan) on its middle rows, clear of the read registers on both pin edges.
 
