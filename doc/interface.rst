@@ -456,7 +456,7 @@ The loops keep their written state across ``ctrl.dp_reset``, so a host can write
 
 After a clear the line number starts at 1 and follows the source from its next vertical sync, up to a frame later, unless ``VLINE`` is written. A release inside the broad pulses numbers that frame from the first broad pulse seen.
 
-Samples that stop inside a line, because of ``ctrl.adc_reset`` or a pause of ``adc_clk`` shorter than the 64 cycles of the clock monitor, leave the output line in progress with wrong pixels from about that point on. Pixel pairs that the port reaches before their samples are sent black (Video output), and the others are legal pixels, possibly shifted. Its timing codes stay correct. The lines after it carry wrong colours until the carrier loop has pulled in again, while the line lock corrects their position (ADC sample gaps).
+Samples that stop inside a line, because of ``ctrl.adc_reset`` or a pause of ``adc_clk`` shorter than the 64 cycles of the clock monitor, leave the output line in progress with wrong pixels from about that point on. Pixel pairs that the port reaches before their samples are sent black (Video output), and the others are legal pixels, possibly shifted. Its timing codes stay correct. The interrupted source line stays in the comb's line delays, so the next two output lines can also carry wrong pixels from about the same point on. The following lines carry wrong colours until the carrier loop has pulled in again, while the line lock corrects their position (ADC sample gaps).
 
 ADC sample gaps
 ---------------
