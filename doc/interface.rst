@@ -210,7 +210,7 @@ Pacing:
 - A line starts with its SAV when a source line starts and the port is idle. A started line always finishes, EAV included. A source line that starts while the port is still sending is not sent, and the port returns to blanking words until the next source line finds it idle. This keeps every line that the receiver sees complete.
 - A line holds the port for its 1,288 words plus three output clocks of start delay, about 1,291 output clocks in all. Source lines 1,290 output clocks apart make the port send every other line, and lines 1,302 apart every line. At 720p60 the source line lasts 1,333.3 output clocks, so no line is lost in steady state. Every format leaves at least 42 clocks of margin.
 - While ``ctrl.dp_reset`` is set or BIST runs, the port sends blanking words only, also with the ADC clock lost. Otherwise a lost ADC clock starts free-running lines, also before the first source line after a release.
-- When the ADC clock is lost (``STATUS.adc_lost``), the port free-runs: it starts a line every ``T * 80 / 99`` output clocks (the source line time), with black active video and line numbers that continue from the last ones. The decoder returns to source timing at the first source line that finds the port idle after the ADC clock is back.
+- When the ADC clock is lost (``STATUS.adc_lost``), the port free-runs: it starts a line every ``T * 80 / 99`` output clocks (the source line time), with black active video and line numbers that continue from the last ones. The decoder returns to source timing at the first source line that finds the port idle after the ADC clock is back. The line in progress when the clock stops and the first two lines after it returns can carry wrong pixels, and the colours stay wrong until the carrier loop has pulled in again (Resets).
 
 Every active word is a pixel. A pixel pair whose word the formatter has not yet written, or whose read has not returned, when the port reaches the first pixel of the pair is sent black (``Y = 10``, ``C = 80``) in both pixels, and that word is never sent later in the line. This happens in the line in progress when samples stop (see Resets), and when the grid runs slower than the port (``HSTEP`` above about 1.66), from the pixel at which the port overtakes the formatter. The timing codes and the word count of the line stay correct.
 

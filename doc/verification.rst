@@ -456,7 +456,7 @@ Limits
 - Scan shift is outside this bench. Test mode is used only to check the capture edge of ``adc_data``, and there the SPI logic takes a single frame after ``rst_n``, because ``spi_cs_n`` no longer resets it.
 - The ADC clock returns with the samples held where they stopped, so the source never jumps. A return into a moved source, and the snap of the line lock that follows, is not tested.
 - The interface note does not give the time that the clock monitor needs to see the clock back (four ADC edges and a synchronizer in the RTL). The bench lets a free-running line start up to 200 ns after the return and only requires it to finish. A return just as the next free-running line is due was not placed; the nearest is the return inside the EAV, 0.75 us ahead of it.
-- The interface note does not state what the output line in progress carries when the clock is lost for longer than the monitor, either a line that a source line started or a free-running one cut by the return. The bench checks its timing codes and length only. While ``adc_lost`` is set, the RTL lets the port read the buffer without waiting for the formatter, so after the 3 us loss the line that the source line started may carry wrong pixels.
+- The interface note says that the line in progress when the ADC clock is lost for longer than the monitor, and the first two lines after it returns, can carry wrong pixels, but not which. The bench checks the timing codes and length of the line in progress only, and holds its samples through the loss, so the damage to the lines after the return is not simulated. While ``adc_lost`` is set, the RTL lets the port read the buffer without waiting for the formatter, so after the 3 us loss the line that the source line started may carry wrong pixels.
 - The RTL simulates without metastability, so a write is never seen one edge late, and the spread between ``floor(d)`` and ``ceil(d)`` that the interface note derives for the gap monitor is not exercised. Every gap is placed with its writes at least 0.3 ns from a core edge.
 - A missing edge of a real ADC loses its sample and moves the rest of the line. The bench holds the samples, so its gaps move nothing, and the damage that ``adc_gap`` reports is not simulated.
 - That the flag is set within three core cycles of a pause is checked in ``adc_gap_tb`` only, where the event comes in the second empty cycle. At the pins a read is sampled up to 8 core cycles after edge 8, so the bench reads the flag after each gap.
